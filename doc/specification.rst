@@ -1,0 +1,217 @@
+Specification of ibc_search
+===========================
+
+``ibc_search`` scores AV1 intra block copy candidates for one encoder
+core. It keeps the reconstructed luma of the current and the above
+superblock row in a window, scores candidate vectors for every 8x8 and
+16x16 block of the source, and returns the cost of each predicted vector
+(PV) and the best vector and cost of each block to mode decision. This
+page gives the rules that decide every result. Ports, formats and
+configuration fields are in the interface description, and the reference
+model in ``tb/ibc_model.sv`` follows this page.
+
+Positions
+---------
+
+All positions are in luma samples relative to the tile's top-left corner.
+Superblock ``n`` of a tile is at row ``r = n / W`` and column
+``c = n mod W``, and covers columns ``64c`` to ``64c+63`` and rows ``64r``
+to ``64r+63``. An 8x8 block at ``(bx, by)`` (multiples of 8) lies inside
+the tile when ``bx < 8*tile_cols8`` and ``by < 8*tile_rows8``. Vectors are
+16-bit two's complement values in full samples, and vector arithmetic
+(groups and pattern offsets) wraps modulo 2^16.
+
+Window
+------
+
+The window holds frame position ``(x mod 512, y mod 128)``. A word covers
+row quad ``rq = (y mod 128) / 4`` and column group ``cg = (x mod 512) / 8``.
+Its bank is ``(rq mod 4) + 4*(cg mod 2)`` and its address in that bank is
+``32*(rq / 4) + cg / 2``. One read takes one word from every bank, which is
+a 16-row by 16-column tile starting at any row quad and column group. The
+banks are single-ported, so a write takes a cycle from the reads.
+
+Groups
+------
+
+With four lanes a group is the four vectors ``(d, dy)`` to ``(d+3, dy)``
+with ``d`` a multiple of 4. Lane ``l`` scores vector ``(d+l, dy)``. The
+group of a vector ``(dx, dy)`` starts at ``d = dx - (dx mod 4)``. For an 8x8
+block at ``(bx, by)``, a group's four references start at column
+``x = bx + d`` and row ``y = by + dy``; they fit in the tile read at row
+quad ``floor(y/4)`` and column group ``floor(x/8)``.
+
+Validity
+--------
+
+A vector ``(dx, dy)`` is valid for the 8x8 block at ``(bx, by)`` of
+superblock ``n = (r, c)`` when every condition below holds. With
+``x = bx + dx`` and ``y = by + dy`` (exact integers), the reference covers
+columns ``x`` to ``x+7`` and rows ``y`` to ``y+7``. Its top-left corner is
+in superblock ``(rt, ct) = (floor(y/64), floor(x/64))`` and its
+bottom-right corner in ``(rb, cb) = (floor((y+7)/64), floor((x+7)/64))``.
+
+1. The current block lies inside the tile.
+2. The reference lies inside the tile: ``x >= 0``, ``y >= 0``,
+   ``x + 8 <= 8*tile_cols8`` and ``y + 8 <= 8*tile_rows8``.
+3. Coded and delayed: ``rb*W + cb <= n - 5``. This is the 256-sample delay
+   of AV1 for 64x64 superblocks.
+4. Wavefront: ``rb <= r``, and ``cb <= c`` when ``rb = r - 1``.
+5. Residency: ``rt >= r - 1``. If ``rt = r - 1`` then ``ct + 8 >= W``. If
+   ``rb = r`` then ``ct >= c - 7``.
+
+Condition 5 depends on positions alone. It drops every reference that
+touches a superblock whose window slot a later superblock up to ``n`` may
+have replaced. For ``W <= 8`` its last two parts always hold. A tile of
+fewer than three superblocks in width has no valid reference at all,
+because the window holds only two superblock rows.
+
+Superblock opening
+------------------
+
+Superblocks are searched in tile raster order. Superblock ``n`` opens,
+and its PV beats can be accepted, only when all of these hold:
+
+1. its source (128 beats) is loaded,
+2. superblock ``n - 1`` is open and all its 64 PV beats are accepted,
+3. the reconstruction of superblock ``n - 5`` is completely written
+   (superblocks 0 to 4 of a tile need none),
+4. for superblock 0 of a tile: the pending configuration holds the tile's
+   tag, the previous tile's last candidate has left the lanes, and the
+   writer has started on the previous tile (the writer's tile queue has a
+   free entry).
+
+The writer accepts reconstruction of superblock ``m`` only after
+superblock ``m - 1`` has issued its last window read (for ``m = 0`` the
+previous tile's last superblock), and only once the tile of ``m`` has
+started. It keeps the geometry of the tile that it writes from a
+two-entry queue, which a tile start pushes and ``rec_first`` pops.
+
+Together these rules make every result independent of the timing of the
+three streams, as long as each stream keeps the beat order of the
+interface description.
+
+Hash table
+----------
+
+The table has 2048 entries of 39 bits: valid, 20 check bits, and the
+8x8 block's column and row in 8-sample units (9 bits each). The hash of an
+8x8 block is the CRC-32C (reflected polynomial 82F63B78 hex, initial value
+FFFFFFFF hex, final exclusive-or FFFFFFFF hex) of its 64 samples in raster
+order, row 0 column 0 first. The index is CRC bits 10:0 and the check bits
+are CRC bits 30:11.
+
+Inserts. On opening superblock ``n = (r, c)`` of the tile, the unit
+inserts the superblocks that become valid references with ``n``, read back
+from the window, in this order:
+
+1. ``(r - 1, m)`` with ``m = min(c, c + W - 5)``, if ``r >= 1``, ``m >= 0``,
+   ``m + 8 >= W``, and either ``c >= 1`` or ``W = 5``;
+2. ``(r, c - 5)``, if ``c >= 5``.
+
+Each inserted superblock is completely written at that point, by the
+opening rule. Its 64 blocks are inserted in Z order, and each insert
+writes ``{1, CRC[30:11], bx/8, by/8}`` at index ``CRC[10:0]``, replacing
+what was there. The inserts of ``n`` follow every lookup of ``n - 1`` and
+precede every lookup of ``n``.
+
+Lookups. With ``hash_en`` set, each 8x8 source block of the superblock is
+looked up once. A lookup hits when the entry at its index is valid and
+its check bits equal ``CRC[30:11]`` of the source block. The hit's vector
+is ``(8*col - bx, 8*row - by)``.
+
+Clear. At each tile start every entry is made invalid. The clear starts
+after the previous tile's last lookup and ends before the new tile's first
+insert.
+
+Known weakness: at a row start, entries from the end of the above row
+can still hide an older valid copy of the same block value.
+
+Candidate list
+--------------
+
+Each 16x16 block ``j`` of superblock ``n`` has a list of groups, formed
+in this order and cut to ``B = clamp(group_budget, 8, 120)`` entries:
+
+1. the groups of its eight PVs: 8x8 block 4j PV 0 and PV 1, then 4j+1, 4j+2
+   and 4j+3;
+2. with ``hash_en``: the group of each hash hit, for 8x8 blocks 4j to 4j+3
+   in order, hits only;
+3. the pattern: with predictor ``P`` (PV 0 of block 4j), for row
+   ``m = 0 .. pat_rows-1`` and then column ``k = 0 .. pat_cols-1``, the
+   group starting at ``d = 4*(floor(P.dx/4) + k - floor(pat_cols/2))`` with
+   ``dy = P.dy + m - floor(pat_rows/2)``.
+
+A group may appear more than once. Every listed group is scored for each
+of the four 8x8 blocks, and a repeated group changes no result.
+
+Costs
+-----
+
+For a vector ``v`` and an 8x8 block with predictor ``p`` (its PV 0):
+
+* ``SAD8`` is the sum of the 64 absolute differences between the source
+  block and the reference block.
+* ``rate(v, p) = min(|v.dx - p.dx|, 127) + min(|v.dy - p.dy|, 127)``.
+* ``cost8 = SAD8 + lambda * rate(v, p)``.
+
+For a 16x16 block with predictor ``P``, ``SAD16`` is the sum of the four
+SAD8 values of the vector over the block's four 8x8 blocks, and
+``cost16 = SAD16 + lambda * rate(v, P)``. A vector counts for the 16x16
+result only where it is valid for all four 8x8 blocks.
+
+PV cost: each PV is scored on its own 8x8 block with that block's
+predictor, so PV 0 has a rate of 0. It is valid when the PV is valid for
+that block.
+
+Best: among the valid candidates of the block's list, the lowest cost
+wins; on equal cost the lower dy wins, then the lower dx (signed).
+
+Throughput
+----------
+
+A PV beat is scored first on its own 8x8 block (the PV first read). Each
+16x16 block then needs ``4*B`` window reads. With ``B = 118`` a superblock
+takes ``16*(8 + 4*118) = 7680`` reads, 128 window writes and at most 32
+refresh reads, 7,840 cycles, which leaves 160 cycles of the 8,000 for
+block and superblock changes. It scores 30,208 candidates in the main
+passes, 7,552 for each lane.
+
+PV latency
+----------
+
+A PV beat accepted at a rising edge of ``clk`` (cycle 0) has the cost of
+its PV 0 offered on ``res_data`` with ``res_valid`` high from cycle 11 and
+that of PV 1 from cycle 12, provided that ``res_ready`` is high and no
+other PV beat was accepted in the cycle before. The PV first read has
+priority over every other window access and the PV cost message over
+every best message.
+
+Resets
+------
+
+Each reset input passes a two-stage synchronizer on its own clock. A
+domain is in reset from the second rising edge of its clock at which its
+reset input is low, to the second rising edge at which it is high. Hold
+each reset low for at least 4 cycles of its clock.
+
+While the core is in reset, ``rec_ready``, ``src_ready`` and ``pv_ready``
+are low and ``res_valid`` is low. A core reset alone empties the engine:
+window, source buffer, hash table (cleared at the next tile start), tracker
+state, pending and active configuration, and tile count. The taken tag
+becomes FF hex, and the core waits for a new configuration update before
+it opens a superblock. An update whose transfer was in progress is taken
+again after the reset only if its tag is due.
+
+While the ring is in reset, ``ring_out`` is low and ``ring_shift`` and
+``ring_load`` are ignored. A ring reset clears the ring register and the
+transfer request. It leaves the shadow as it is, so that a transfer that
+the core has already seen reads a stable shadow, and it never creates an
+update. The core keeps running on its active and pending configuration.
+
+Scan
+----
+
+Scan shift runs both clocks at 10 ns with ``scan_en`` high. Chains 0 to 6
+hold the ``clk`` flip-flops and chain 7 the ``ring_clk`` flip-flops. No
+chain ends on the first stage of a synchronizer.
