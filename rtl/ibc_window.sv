@@ -1,0 +1,139 @@
+// Reference window
+
+module ibc_window (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          search_req,
+  input  logic          search_pv,
+  input  logic [4:0]    search_rq,
+  input  logic [5:0]    search_cg,
+  output logic          search_gnt,
+  input  logic          write_req,
+  input  logic [4:0]    write_rq,
+  input  logic [5:0]    write_cg,
+  input  logic [255:0]  write_data,
+  output logic          write_gnt,
+  input  logic          hash_req,
+  input  logic [4:0]    hash_rq,
+  input  logic [5:0]    hash_cg,
+  output logic          hash_gnt,
+  output logic          hash_data_valid,
+  output logic [2047:0] read_data
+);
+
+  localparam int BANKS = 8;
+
+  logic                     pv_gnt;
+  logic                     main_gnt;
+  logic                     read_gnt;
+  logic [4:0]               read_rq;
+  logic [5:0]               read_cg;
+  logic [2:0]               write_bank;
+  logic [7:0]               write_addr;
+  logic [BANKS-1:0][7:0]    read_addr;
+
+  logic [BANKS-1:0]         bank_ce_q;
+  logic [BANKS-1:0]         bank_we_q;
+  logic [BANKS-1:0][7:0]    bank_addr_q;
+  logic [BANKS-1:0][255:0]  bank_rdata;
+
+  logic                     read_issued_q;
+  logic                     read_sampled_q;
+  logic                     hash_issued_q;
+  logic                     hash_sampled_q;
+  logic                     read_clk;
+
+  // Grant in priority order
+  assign pv_gnt = search_req & search_pv;
+  assign write_gnt = write_req & ~pv_gnt;
+  assign hash_gnt = hash_req & ~pv_gnt & ~write_req;
+  assign main_gnt = search_req & ~search_pv & ~write_req & ~hash_req;
+  assign search_gnt = pv_gnt | main_gnt;
+  assign read_gnt = search_gnt | hash_gnt;
+
+  assign read_rq = hash_gnt ? hash_rq : search_rq;
+  assign read_cg = hash_gnt ? hash_cg : search_cg;
+
+  // Place the write
+  assign write_bank = {write_cg[0], write_rq[1:0]};
+  assign write_addr = {write_rq[4:2], write_cg[5:1]};
+
+  // Address each bank's word
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [2:0] quad_high;
+      logic [4:0] group_high;
+      quad_high = read_rq[4:2] + 3'(b % 4 < int'(read_rq[1:0]));
+      group_high = read_cg[5:1] + 5'(b / 4 < int'(read_cg[0]));
+      read_addr[b] = {quad_high, group_high};
+    end
+  end
+
+  // Register the macro pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_ce_q <= '0;
+      bank_we_q <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_ce_q[b] <= read_gnt | (write_gnt & (write_bank == 3'(b)));
+        bank_we_q[b] <= write_gnt & (write_bank == 3'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (read_gnt) begin
+        bank_addr_q[b] <= read_addr[b];
+      end else if (write_gnt && write_bank == 3'(b)) begin
+        bank_addr_q[b] <= write_addr;
+      end
+    end
+  end
+
+  // The writer holds its data register for the cycle after the grant,
+  // so the banks take write data straight from it.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    ibc_sram_256x256 u_bank (
+      .clk   (clk),
+      .ce    (bank_ce_q[b]),
+      .we    (bank_we_q[b]),
+      .addr  (bank_addr_q[b]),
+      .wdata (write_data),
+      .rdata (bank_rdata[b])
+    );
+  end
+
+  // Track reads in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_issued_q <= 1'b0;
+      read_sampled_q <= 1'b0;
+      hash_issued_q <= 1'b0;
+      hash_sampled_q <= 1'b0;
+      hash_data_valid <= 1'b0;
+    end else begin
+      read_issued_q <= read_gnt;
+      read_sampled_q <= read_issued_q;
+      hash_issued_q <= hash_gnt;
+      hash_sampled_q <= hash_issued_q;
+      hash_data_valid <= hash_sampled_q;
+    end
+  end
+
+  // Capture only after a read edge, because a bank gives unknown data after an
+  // idle one.
+  ibc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_sampled_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= bank_rdata;
+  end
+
+endmodule
