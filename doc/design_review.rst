@@ -1,0 +1,207 @@
+Design review of ibc_search
+===========================
+
+The table lists the cases in which the first plan of the engine failed
+and how the design now handles it. Findings R1 to R13 changed the plan.
+Findings R14 to R18 were later cases that also held against the plan,
+and each was fixed in the specification. Severity is high where a result
+could be wrong or the engine could hang, and medium where the engine
+lost candidates or a margin. The last column names the run that shows
+the fix and, in parentheses, the testbench test (``+test=NAME``) that
+contains it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - At a tile change a single active configuration judged the last
+       candidates of the old tile against the bounds of the new one. The
+       table clear at the tile start also wiped entries that the last
+       lookups of the old tile still needed.
+     - The lanes drain between tiles and the configuration changes in
+       the gap. The writer and the refresh keep the geometry of the
+       tile they work on in a two-entry queue that ``rec_first`` pops. The clear
+       runs between the last lookup of one tile and the first insert of
+       the next.
+     - Back-to-back tiles that differ in bounds and ``lambda``, at
+       reconstruction lags of 0 to 5 superblocks (test ``tiles``).
+   * - R2
+     - high
+     - In a tile eight superblocks wide, superblock 16 (row 2, column 0)
+       opened while superblock 15 still read superblock (0, 0). The
+       writer could then accept the reconstruction of 16, which
+       overwrites the window words of (0, 0).
+     - Reconstruction of superblock m is accepted only after superblock
+       m - 1 has issued its last window read.
+     - Reconstruction sent as early as the interface allows, with all
+       results equal to the reference model (tests ``tiles`` and
+       ``lags`` at lag 0).
+   * - R3
+     - high
+     - In a tile ten superblocks wide, (r - 1, 0) shares its window
+       slot with (r - 1, 8), so a score depended on the reconstruction
+       lag.
+     - Residency is decided on positions alone. An above-row superblock
+       (r - 1, c') is dropped when c' + 8 < W.
+     - Ten-superblock-wide tile at lags of 0 to 5 (test ``lags``).
+   * - R4
+     - high
+     - In a tile of 512 columns, block (448, 128) with vector
+       (-448, -68) reads rows 60 to 63 from a slot that has been
+       replaced. The old rule judged only the bottom-right corner of the
+       reference.
+     - Residency applies to each superblock that the reference
+       touches, and the reference rows must lie at 64(r - 1) or below.
+     - Directed cases at that vector and at (-452, -60) in a tile of
+       1024 columns (test ``directed``).
+   * - R5
+     - high
+     - The 16x16 cost added four 8x8 costs and so counted four rate
+       terms.
+     - The lanes accumulate SAD only, and one rate term is taken against
+       the predictor of the 16x16 block.
+     - Directed case in which the rate term decides the winner (test
+       ``directed``).
+   * - R6
+     - medium
+     - Inserting the whole of superblock n - 5 into the hash table also
+       inserted above-row superblocks that the wavefront excludes, and
+       their entries hid valid copies.
+     - Each superblock is inserted when it becomes a valid reference,
+       by the rule with min(c, c + W - 5), which also covers narrow
+       tiles. The case at a row start remains a known weakness.
+     - Repeated-glyph cases (tests ``directed`` and ``lags``).
+   * - R7
+     - medium
+     - The group shapes for 3, 5 and 6 lanes did not fit the read tile.
+     - Each lane count has a group shape of its own, and 5 lanes is not
+       offered.
+     - PVs at every column phase modulo 8 with 4 lanes (test
+       ``directed``). The 3 and 6 lane builds are not part of this
+       release, so that part stays open.
+   * - R8
+     - high
+     - A second PV beat one cycle after the first reloaded the only PV
+       source slot, and the stage table was one cycle short.
+     - The PV link takes at most one beat every two cycles, consecutive
+       PV beats load their source blocks into different slots, and the
+       stage table was recounted.
+     - PV beats at the highest rate, with the latency of each PV
+       checked against 12 cycles (tests ``directed`` and ``workload``).
+   * - R9
+     - high
+     - A ring load close to a tile start took effect at the next tile or
+       the one after. A second load overwrote the first, and the load
+       of another block on the ring signalled this one again.
+     - Updates carry tile tags. Each tile start takes the update with its
+       tag and waits for it, a tag already taken is ignored,
+       and the status word returns the last tag taken.
+     - Ring driver that loads early, late and twice per tile at random
+       phase (test ``ring``).
+   * - R10
+     - high
+     - The core copied the shadow at a tile start, which could be a
+       whole tile after the request, and a ring reset in between cleared
+       the shadow.
+     - The core copies the shadow right after the synchronized request,
+       under a four-phase handshake whose paths are bounded by a maximum
+       delay.
+     - Ring reset and ring load in each cycle of a transfer (test
+       ``ring``).
+   * - R11
+     - medium
+     - After a core reset the core took again a configuration that a
+       ring reset had already cleared.
+     - A core reset clears the configuration and tile count of the core,
+       which then waits for a new update. A ring reset does not change the
+       core.
+     - Reset sequences at the minimum lengths, each followed by
+       traffic (test ``resets``).
+   * - R12
+     - medium
+     - The three-input-stack AOI and OAI variants that a kit update will
+       ban are xp cells, most of them without a stronger variant, and a
+       blanket bar on xp cells in the baseline would hide the ban.
+     - The ECO upsizes each banned instance or remaps it with an
+       equivalence proof. The baseline gives a reason for each entry
+       of its cell list, bars none of these cells in advance, and keeps
+       about 30 ps of setup margin at the slow corner.
+     - Banned-instance count of the ECO and its sign-off run, which has
+       not been run yet.
+   * - R13
+     - medium
+     - Repeated PV first reads and refresh reads of single blocks cut
+       the candidates below about 490 per 8x8 block.
+     - The first plan kept the SADs of the PV first reads and skipped
+       that block in the pass of its group. This design scores the four
+       blocks of a PV group again in the main pass, refreshes by reads
+       of 16 by 16 tiles and uses a group budget of 118. That gives
+       7,552 main-pass candidates per lane and superblock against the
+       limit of 7,500 in the specification, in 7,840 cycles plus gaps.
+     - The ``sb_cycles`` and ``sb_candidates`` figures of the test
+       ``workload``.
+   * - R14
+     - high
+     - In tiles under five superblocks wide the refresh inserted
+       superblock n - 4, which the first opening rule does not guarantee
+       to be written, and did not insert (0, 0) again, so hash hits
+       depended on stream timing.
+     - Only (r - 1, m) with m = min(c, c + W - 5) is inserted, so each
+       inserted superblock is at most n - 5 and completely written.
+     - Tiles of width 1 to 4 with reconstruction as late as the opening
+       rule allows (test ``lags``).
+   * - R15
+     - high
+     - A second early configuration update overwrote the pending one,
+       and the next tile did not open.
+     - An update is copied only if its tag is the next one due and the
+       pending register is empty, and any other is discarded. The host
+       loads tag k + 1 only after the status word has returned k as
+       taken.
+     - Ring run that loads k + 2 while k + 1 is pending (test
+       ``ring``).
+   * - R16
+     - high
+     - Superblocks cut by the frame edge had no defined beat counts, and
+       PV beats carry no block index, so the engine took the PVs of one
+       block for those of another, or hung.
+     - Each superblock carries 128 source beats, 128 reconstruction
+       beats and 64 PV beats, padded outside the tile, and blocks
+       outside the tile get invalid messages.
+     - Tiles whose width or height is not a multiple of 64 (test
+       ``widths``).
+   * - R17
+     - high
+     - The result for an invalid PV, or for a block without a valid
+       vector, was not defined.
+     - Each PV and each block gets its message with a valid bit, and
+       an invalid message carries cost 3FFFF hex and SAD 0.
+     - The first five superblocks of each tile, which have no legal
+       reference, in all tests.
+   * - R18
+     - high
+     - A ring reset just after a core reset could clear the shadow while
+       the synchronizer of the core still showed the request, so the
+       core captured a cleared or torn configuration.
+     - The ring reset leaves the shadow alone, and only a load changes
+       it. The request keeps its reset, and the minimum ring reset of 4
+       ``ring_clk`` cycles covers the synchronizer and the copy in the
+       core.
+     - Ring reset in each cycle of a transfer, and right after a core
+       reset (tests ``ring`` and ``resets``).
+
+The review found these parts of the plan sound: the bank map, the 16 by
+16 tile that covers every group, the n - 5 delay and the wavefront for
+64x64 superblocks, the 16x16 test that a vector be valid for all four
+8x8 blocks, the width of a hash entry, the outline estimate, the number
+and pitch of the west pins, the read bus against the routing tracks, the
+port budgets, the SLVT share and the single-stage timing, while the
+static IR drop could be judged only once the integration notes state the
+bump pitch.

@@ -1,0 +1,417 @@
+Plan of ibc_search
+==================
+
+``ibc_search`` is a flat block of about 50,000 cells and ten SRAM macros
+on ASAP7. It takes three streams from the encoder core on its west side,
+keeps the reconstructed luma of two superblock rows in a window of eight
+banks, scores four candidate vectors per cycle and returns PV costs and
+best vectors on its east side. The rules that decide the results are in
+the Specification of ibc_search, and the ports and formats in the
+Interface of ibc_search.
+
+Design
+------
+
+Reconstruction beats go through the window writer into the window banks.
+Source beats go into the source buffer, which holds the superblock being
+searched and the next one. When a superblock opens, the hash unit reads
+back the superblocks that have just become valid references (the refresh
+reads), computes the CRC of each 8x8 block and inserts it into the hash
+table, then looks up each source block of the new superblock.
+
+A PV beat is scored at once. Its 8x8 source block is loaded from the
+source buffer into the PV source store, and each of its two PVs makes
+one window read (the PV first read). Afterwards the candidate
+generator works through the 16 blocks of 16x16 in order. For each it
+forms the group list from the PVs, the hash hits and the pattern, and it
+issues one window read per group and 8x8 block. A read returns a 16 by
+16 tile, from which the alignment stage cuts the 8 by 11 strip that
+holds the four references of a group. The four SAD lanes then score
+vectors d to d+3 against the 8x8 source block in parallel. Each lane
+adds the rate term to its SAD8 and sums the SAD8 values of the four
+reads of a group into the SAD16 of the 16x16 block, which gets a single
+rate term. The compare stage keeps the best vector of each 8x8 and 16x16
+block. The validity unit judges each vector in parallel with the address
+path, so an invalid candidate takes the same cycle as a valid one. The
+result unit queues the messages and sends them east.
+
+The configuration ring runs on ``ring_clk`` and hands each update to the
+core, where it waits in the pending register until its tile starts.
+
+=================== ===================== ==============================================
+Unit                Module                Contents
+=================== ===================== ==============================================
+Ring                ibc_ring              ring register, shadow, handshake, pending and active configuration
+Window writer       ibc_window_writer     tile queue, reconstruction acceptance, bank writes
+Window              ibc_window            eight banks, read registers, access arbitration
+Source buffer       ibc_source_buffer     two superblock slots, PV source store of eight 8x8 blocks
+Hash                ibc_hash              CRC-32C, table clear, inserts and lookups
+Candidate generator ibc_candgen           group lists, read addresses, superblock opening
+Validity            ibc_validity          the five validity conditions per lane
+Alignment           ibc_align             strip cut from the read tile
+SAD lane            ibc_sad_lane          absolute differences, adder tree, rate term, SAD16 sums
+Result              ibc_result            compare, result queue, result port register
+Top                 ibc_search            reset synchronizers, connection of the units
+=================== ===================== ==============================================
+
+The remaining modules are shared pieces: ``ibc_sync`` and
+``ibc_reset_sync`` (synchronizers), ``ibc_clock_gate`` and the two SRAM
+wrappers ``ibc_sram_256x256`` and ``ibc_sram_2048x39``.
+
+Clocking
+--------
+
+The core clock ``clk`` has a period of 1.000 ns. A 4K frame (3840 by
+2160 samples) holds 60 by 34 superblocks of 64x64, the last row only
+partly filled, and at 60 Hz that is 122,400 superblocks per second. The
+search takes 8,000 cycles per superblock (see Throughput), or 979.2
+million cycles per second. At 1.0 GHz the remaining 2% is left for frame
+and tile overhead in the encoder core.
+
+``ring_clk`` runs at 10 ns and is asynchronous to ``clk``. An update
+crosses from the ring to the core under a four-phase handshake:
+
+1. A load copies the ring register into the shadow and raises the
+   request.
+2. The core synchronizes the request in two stages, copies the shadow
+   into the pending register if the tag is due, and raises the
+   acknowledge.
+3. The ring synchronizes the acknowledge and lowers the request. The
+   core then lowers the acknowledge, and the ring sees it low, which
+   ends the transfer.
+
+The request resets low, and the ring reset leaves the shadow as it is.
+The shadow is held stable while the request is high, so the core reads
+it without a synchronizer. The taken tag goes back to the ring in Gray
+code through a two-stage synchronizer, for the status word. Each path
+between the two clocks (shadow to pending register, request, acknowledge
+and taken tag into their first stages) is bounded by a maximum delay of
+1.0 ns, one core period, and has no hold check. The shadow therefore
+settles at least one core cycle before the synchronized request can
+enable the copy, and the Gray bits of the taken tag arrive well within
+one ``ring_clk`` period of each other.
+
+A transfer passes a two-stage synchronizer four times, twice on each
+clock, so it ends within about 7 ``ring_clk`` cycles of the load. This
+is far shorter than the 64 cycles needed to shift in the next word.
+
+Each reset input passes a two-stage synchronizer on the clock of its
+domain, so both domains enter and leave reset on their clock edges.
+
+Two timing modes are closed:
+
+====== ========= ============ ========= =====================================
+Mode   clk       ring_clk     scan_en   Use
+====== ========= ============ ========= =====================================
+func   1.000 ns  10 ns        0         normal operation
+shift  10 ns     10 ns        1         scan shift on all chains
+====== ========= ============ ========= =====================================
+
+Clock gates are placed on the wide register groups, which load only when
+data moves: the stages of each SAD lane, the window writer, the buffers
+of the hash unit and the read, strip and source registers. They take
+``scan_en`` as their test enable.
+
+Up to 35% of the instances can be SLVT to close the adder tree and the
+compare at the slow corner. Flip-flops and clock buffers are always LVT,
+which keeps the clock tree and hold repair independent of the SLVT
+share.
+
+Memories
+--------
+
+All ten macros are kit SRAMs with one read/write port.
+
+============== ================== ===== ============ ====================================
+Memory         Macro              Count Words x bits Contents
+============== ================== ===== ============ ====================================
+Window bank    fakeram7_256x256   8     256 x 256    one word is 4 rows by 8 columns of luma
+Source buffer  fakeram7_256x256   1     256 x 256    two superblock slots of 128 words
+Hash table     fakeram7_2048x39   1     2048 x 39    one entry per index
+============== ================== ===== ============ ====================================
+
+The window holds 512 by 128 samples, which is 2,048 words of 32 samples
+and fills the eight banks. The bank of a word is taken from the two low
+bits of its row quad and the low bit of its column group (specification,
+section Window). Any four adjacent row quads and two adjacent column
+groups therefore fall into eight different banks, and one read of all
+banks at once returns a 16 by 16 tile at any row quad and column group.
+
+That tile covers any group. The four references of a group start at a
+column x with x mod 8 equal to 0 or 4 and span 11 columns, so they end
+at most 14 columns into the tile. They start at most 3 rows into it and
+end at most 10 rows in.
+
+The source buffer takes 128 words per superblock, so two slots fill one
+256 by 256 macro. The next superblock loads while the current one is
+searched.
+
+A hash entry holds a valid bit, 20 check bits and the column and row of
+the 8x8 block in 8-sample units. A tile is at most 512 units wide and
+high, so column and row take 9 bits each, and the entry is 39 bits. The
+11 index bits and the 20 check bits together use 31 bits of the CRC.
+
+Pipeline and latency
+--------------------
+
+Each stage of the read path is one clock cycle. For a PV beat accepted
+at cycle 0:
+
+===== ==============================================================================
+Cycle Register at the end of the cycle
+===== ==============================================================================
+0     PV beat accepted into the port register
+1     reference position and bank addresses, registered beside the macros
+2     address sampled by the macros
+3     read data in the read register
+4     aligned strip in the strip register
+5     absolute differences
+6     adder tree, first half
+7     adder tree, second half
+8     rate term and cost
+9     compare, and the message written into the result queue
+10    message in the result port register
+===== ==============================================================================
+
+The validity unit starts from the position of cycle 1 and works in
+cycles 2 and 3, beside the macro access. Its mask then travels with the
+data to the compare.
+
+``res_valid`` rises with the cost of PV 0 in cycle 11. The first read of
+PV 1 follows one cycle behind, so its cost comes in cycle 12. This meets
+the latency limit of 12 cycles of the specification with no cycle to
+spare.
+
+Because the limit leaves no spare stage, wire delay can't be absorbed by
+adding stages. The floorplan therefore keeps the wires of each stage
+short. The address registers and read registers are placed next to the
+macros, and the alignment, the lanes and the compare are placed in the
+band directly between the bank rows.
+
+The link accepts one PV beat every two cycles because each beat makes
+two reads and the window serves one read per cycle. The PV source store
+has an entry for each block index modulo 8, which covers the 16x16 block
+in its main pass and the next one. A beat therefore loads its source
+block into a different entry from the one that the reads of the
+previous beat still use.
+
+Throughput
+----------
+
+The window serves one access per cycle. The work of one superblock is:
+
+================================================== ===========
+Work                                               Cycles
+================================================== ===========
+window writes (128 reconstruction beats)           128
+refresh reads (two superblocks of 16 tiles)        32 at most
+PV first reads (64 beats with two PVs each)        128
+main-pass reads (16 x 4 x 118)                     7,552
+block and superblock changes                       160 at most
+total                                              8,000
+================================================== ===========
+
+A main-pass read scores one group of four vectors for one 8x8 block. The
+7,552 reads give 30,208 candidates per superblock, or 7,552 per lane,
+against the minimum of 7,500 per lane in the specification.
+
+The group budget is 118 and not the largest value of 120 because the
+first eight groups of each list are the PV groups, which the main pass
+scores again for all four 8x8 blocks. The PV first reads therefore add
+128 cycles on top of the main pass. At 120 the main pass takes 7,680
+cycles, and only 32 cycles would be left for the block and superblock
+changes. The host must load ``group_budget`` as 118 (Integration notes
+for ibc_search, section Configuration).
+
+Lanes
+-----
+
+The number of lanes is the parameter ``LANES`` of ``ibc_search``. Only 4
+is built in this release, and the figures on this page are for 4 lanes.
+Lane counts of 3 and 6 have separate group shapes that fit the read
+tile, but neither is built, and the specification gives the groups for 4
+lanes only. No shape for 5 lanes fits, so 5 is not offered. The review
+finding on group shapes is therefore closed for 4 lanes only (Design
+review of ibc_search, R7).
+
+Floorplan
+---------
+
+The core is a square sized for a starting utilization of 53%, with the
+macros counted in. The macros take
+
+    9 x 33.25 um x 84.0 um + 20.33 um x 166.6 um = 28,524 um2.
+
+A core of 270 um by 270 um (72,900 um2) holds 38,640 um2 at 53%. After
+the macros and about 190 um2 of tap cells, that leaves about 9,900 um2
+for the standard cells, or about 0.2 um2 for each of the 50,000 planned
+instances. The die adds
+4.86 um on each side (18 cell rows) and is 279.72 um square.
+
+::
+
+                        north: ring_*
+     +------+---+------+--+------+------+--+------+-------+
+ src | SB   |   | B0   |rr| B1   | B2   |rr| B3   |       |
+     | MY   |   | MY   |  | R0   | MY   |  | R0   |       |
+     +--+---+   +------+--+------+------+--+------+       |
+ rec |  |   |                                     |  res  |
+ clk |  |HT |     datapath band, west to east     |       |
+     |  |MY |                                     |       |
+     |  |   |   +------+--+------+------+--+------+       |
+ pv  |  |   |   | B4   |rr| B5   | B6   |rr| B7   |       |
+     |  |   |   | MY   |  | R0   | MY   |  | R0   |       |
+     +--+---+---+------+--+------+------+--+------+-------+
+                        south: scan_*
+
+The kit macros have all their pins on the left edge. The window banks
+stand in two rows of four along the north and south edges, and within a
+row they form face-to-face pairs, a bank in MY beside a bank in R0, so
+that the pins of both banks face one vertical channel of 22 um. The read
+registers (rr) and address registers of the pair are placed in that
+channel. The datapath band, 102 um high, runs from west to east between
+the two rows.
+
+The source buffer (SB) is placed in the northwest corner and the hash
+table (HT) in the southwest, both in MY, so that their pins face the
+column east of them. The hash table is inset 18 um from the west edge of
+the core, which keeps free tracks for the PV pins in front of it and
+leaves the rows there wide enough for tap cells.
+
+============ ======== =========== ===========================
+Macro        Orient   x (um)      y (um)
+============ ======== =========== ===========================
+bank 0, 4    MY       65.19       190.86 (north), 4.86 (south)
+bank 1, 5    R0       120.44      as above
+bank 2, 6    MY       153.69      as above
+bank 3, 7    R0       208.94      as above
+source       MY       4.86        190.86
+hash table   MY       22.86       4.86
+============ ======== =========== ===========================
+
+The banks end at x = 242.19 um, which leaves a column of 32.7 um on the
+east side for the compare, the result queue and the result port
+register.
+
+The read bus leaves each of the four channels as 512 bits. The macros
+block only M1 to M4, so the bus spreads over its pair on M5 and M7.
+Over the 88.5 um of a pair these layers give 88.5 / 0.048 +
+88.5 / 0.064 = 3,227 vertical tracks, of which the bus takes about a
+sixth.
+
+================ ========================================== ===== ======
+Side             Ports                                      Count Layers
+================ ========================================== ===== ======
+west, north part src_*                                      259   M4, M6
+west, band       rec_*, clk, rst_n, res_ready               262   M4, M6
+west, south part pv_*                                       66    M4, M6
+east, band       res_valid, res_data                        97    M4, M6
+north, middle    ring_*                                     6     M5, M7
+south, middle    scan_en, scan_in, scan_out                 17    M5, M7
+================ ========================================== ===== ======
+
+Each stream is placed level with the unit that it feeds. The tightest
+group is the source stream, 259 pins on 84 um, or 0.32 um apart, which
+is between six and seven M4 tracks per pin. Note that ``res_ready`` is
+placed on the west side with the reconstruction stream, not on the east
+side with the rest of the result link.
+
+Signals are routed on M1 to M7. M8 and M9 carry power only. The grid has
+these layers:
+
+======= =============== ======= ======= ============================
+Layer   Shape           Width   Pitch   Note
+======= =============== ======= ======= ============================
+M1, M2  rails           0.018   0.54    along the cell rows
+M5      straps          0.12    5.4     also over the macros, down to their M4 supply pins
+M6      straps          0.288   5.4
+M8, M9  mesh            1.6     25
+======= =============== ======= ======= ============================
+
+Widths and pitches are in um.
+
+The M8 and M9 pitch of 25 um for each pair of rails puts a strap of the
+right net under each bump of the assumed 50 um bump pitch.
+
+The measured figures are filled in from the layout runs:
+
+================ ====================== ==========
+Figure           Planned                Measured
+================ ====================== ==========
+die size         279.72 um x 279.72 um  pending
+core size        270 um x 270 um        pending
+utilization      53%                    pending
+cell area        9,900 um2              pending
+================ ====================== ==========
+
+I/O budgets
+-----------
+
+================================= ========= =========== ============
+Ports                             Clock     Input delay Output delay
+================================= ========= =========== ============
+streams (west), result (east)     clk       400 ps      450 ps
+ring_* (north)                    ring_clk  5 ns        5 ns
+all ports in shift mode           10 ns     5 ns        5 ns
+================================= ========= =========== ============
+
+The inputs are driven by a BUFx4 and the outputs drive 10 fF. The
+minimum delays are 0.
+
+A west input has 1,000 - 400 - 30 = 570 ps to reach its first
+register, so each stream input is registered next to its pin. An output
+has 1,000 - 450 - 30 = 520 ps from its register, so the result port
+register is placed at the east edge.
+
+The clock uncertainty is 30 ps for setup (300 ps on ``ring_clk``) and
+8 ps for hold. Setup is closed at the slow corner (SS, 0.63 V, 100 C) with
+5% on-chip variation, and hold at both the slow and the fast corner (FF,
+0.77 V, 0 C). The SRAMs have typical timing views only, so they are
+derated by 10% instead of 5%, and their delays at the slow and fast
+corners remain estimates.
+
+Static IR drop
+--------------
+
+The static drop must stay below 3% of the supply on each rail, which is
+21 mV at 0.7 V. The macro powers are estimates, because the SRAMs have
+no characterized power:
+
+==================== ====== ===========
+Macro                Count  Power
+==================== ====== ===========
+fakeram7_256x256     9      6 mW each
+fakeram7_2048x39     1      4 mW
+total                10     58 mW
+==================== ====== ===========
+
+The drop also depends on where the chip feeds the block. The bump pitch
+assumed for the analysis is given in the Integration notes for
+ibc_search, section Power. All figures that rest on the SRAM views, timing and power alike,
+are estimates.
+
+The block is one level (flat), so flat timing across a hierarchy does
+not arise.
+
+Kit update
+----------
+
+A kit update after the design freeze is expected to ban the
+weakest-drive variant of every AOI and OAI cell with a three-input stack
+and to raise the wire capacitance by 8% on M1 to M5 and by 5% on M6 and
+M7. In the installed kit these variants are the xp cells, and most of
+their families have no stronger variant (AOI31xp33 has AOI31xp67, but
+AOI33xp33 has no twin).
+
+The update is applied as an ECO on the frozen layout:
+
+1. Derive the banned list and the new wire capacitance from the
+   installed kit by script at build time.
+2. Upsize each banned instance that has a stronger variant.
+3. Remap the other banned instances into permitted cells, and prove the
+   remapped netlist equal to the frozen one by equivalence checking.
+4. Repair timing with the new capacitance.
+
+The outline, the macro placement and the pins stay unchanged. The
+baseline keeps about 30 ps of setup margin at the slow corner and a low
+local cell density so that the upsized and remapped cells fit.
