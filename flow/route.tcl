@@ -1,0 +1,29 @@
+# Detailed routing gate
+
+# Take the overflow from the global router's final congestion report
+set log [open $::env(LOG_DIR)/5_1_grt.log]
+set overflow ""
+while {[gets $log line] >= 0} {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+    set overflow $total
+  }
+}
+close $log
+if {$overflow eq ""} {
+  error "route: no congestion report in $::env(LOG_DIR)/5_1_grt.log"
+}
+
+# Judge timing on the global routes, since a detailed route of a design
+# that misses by far is wasted
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "route: at global route, overflow %d, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+  $overflow $setup_slack $hold_slack]
+if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
+  error "route: global routing overflows by $overflow tracks, detailed routing not started"
+}
+if {$setup_slack < $::env(ROUTE_MIN_SLACK)} {
+  error "route: setup slack below $::env(ROUTE_MIN_SLACK) ps, detailed routing not started"
+}
