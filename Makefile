@@ -1,0 +1,96 @@
+# ibc_search
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Design
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+TOP ?= $(call design_field,d["top"])
+RTL_FILES := $(call design_field," ".join(d["files"]))
+BENCH_TOP := $(call design_field,d["bench"]["top"])
+BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
+PERIOD_NS := $(call design_field,d["clocks"][0]["period_ns"])
+SDC_FILE := flow/ibc_search.sdc
+BUILD := build/$(TOP)
+SIGNOFF_CONFIG := signoff/ibc_search.toml
+
+-include flow/flow.mk
+
+# Layout hand-over
+# flow/flow.mk names these where they differ.
+PLACE_TARGET ?= place
+PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
+PLACED_DEF ?= $(BUILD)/place/$(TOP).def
+FLOORPLAN_CHECK_TARGET ?= layout-check
+FINAL_TARGET ?= final
+TAP_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
+
+include tools/tools.mk
+
+.PHONY: lint synth equiv bench early-synth ci ci-signoff ci-synth ci-place ci-equiv ci-early ci-floorplan signoff clean
+
+lint: lint-rtl
+
+synth: $(SYNTH_NETLIST)
+
+equiv: equiv-run
+
+bench: bench-rtl
+
+# Early sign-off of the synthesized netlist
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early_synth 2>&1 \
+	    | tee build/signoff_early_synth.log
+	@tail -n 1 build/signoff_early_synth.log | grep -Eq '^SIGNOFF PARTIAL ' \
+	    || { echo "early: sign-off of the synthesized netlist did not end PARTIAL"; exit 1; }
+
+# Continuous integration
+ci: ci-signoff ci-synth ci-place ci-equiv ci-early ci-floorplan
+	@echo "ci: every step passed"
+
+ci-signoff:
+	@echo "ci: sign-off of lock, design and bench"
+	@mkdir -p build
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci 2>&1 | tee build/signoff_ci.log
+	@tail -n 1 build/signoff_ci.log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) ' \
+	    || { echo "ci: sign-off of lock, design and bench did not end PARTIAL or OPEN"; exit 1; }
+
+ci-synth: ci-signoff
+	@echo "ci: synthesis"
+	$(MAKE) synth
+
+ci-place: ci-synth
+	@echo "ci: layout through global placement"
+	@test -f flow/flow.mk || { echo "ci: flow/flow.mk is missing"; exit 1; }
+	$(MAKE) $(PLACE_TARGET)
+	$(MAKE) placed-check
+
+# Tap cells have no function, so the proof of the placed netlist leaves them out.
+ci-equiv: ci-place
+	@echo "ci: equivalence of the placed netlist"
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_CELLS_IGNORED="$(TAP_CELLS)"
+
+ci-early: ci-place
+	@echo "ci: early sign-off of the placed layout"
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early 2>&1 | tee build/signoff_early.log
+	@tail -n 1 build/signoff_early.log | grep -Eq '^SIGNOFF PARTIAL ' \
+	    || { echo "ci: early sign-off did not end PARTIAL"; exit 1; }
+
+ci-floorplan: ci-place
+	@echo "ci: floorplan check"
+	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+
+# Sign-off
+# Rebuilds the layout from a clean build folder, then runs every check.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) synth
+	$(MAKE) $(FINAL_TARGET)
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff.log
+
+clean:
+	rm -rf $(BUILD) build/signoff_ci build/signoff_early build/signoff_early_synth
