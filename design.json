@@ -20,24 +20,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ibc_search_tb",
-    "files": ["tb/ibc_model.sv", "tb/ibc_search_tb.sv"],
+    "files": [
+      "tb/ibc_model.sv",
+      "tb/ibc_search_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=widths",
+      "+test=tiles",
+      "+test=directed",
+      "+test=lags",
+      "+test=ring",
+      "+test=resets",
+      "+test=backpressure +seed=2",
+      "+test=tiles +seed=3",
+      "+test=ring +seed=4",
+      "+test=resets +seed=5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ibc_model.sv",
-  "macros": ["fakeram7_256x256", "fakeram7_2048x39"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/ibc_search.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/ibc_search.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
