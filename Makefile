@@ -30,6 +30,7 @@ FINAL_TARGET ?= final
 TAP_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
 
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: lint synth equiv bench early-synth ci ci-signoff ci-synth ci-place ci-equiv ci-early ci-floorplan signoff clean
 

@@ -1,0 +1,33 @@
+# Own checks of scan, resets and clocks
+
+# Include after tools/tools.mk and flow/flow.mk, which name the simulator,
+# the router, the synthesized netlist and the layout results. The layout
+# checks read what `make final` left and rebuild nothing.
+CHECKS_DIR ?= build/checks
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+CLOCK_SKEW_LIMIT_PS ?=
+
+.PHONY: scan-check reset-check reset-check-rtl reset-check-netlist clock-report
+
+# Scan shift of the routed netlist
+scan-check:
+	SIM=$(SIM) PNR=$(PNR) LAYOUT_RESULTS=$(LAYOUT_RESULTS) SCAN_WORK=$(CHECKS_DIR)/scan tools/scan_shift.sh
+
+# Reset from unknown state, RTL and synthesized netlist
+reset-check: reset-check-rtl reset-check-netlist
+
+reset-check-rtl: $(RTL_FILES)
+	SIM=$(SIM) RESET_WORK=$(CHECKS_DIR)/reset_rtl tools/reset_check.sh rtl $(RTL_FILES)
+
+reset-check-netlist: $(RESET_NETLIST)
+	SIM=$(SIM) RESET_WORK=$(CHECKS_DIR)/reset_netlist tools/reset_check.sh netlist $(RESET_NETLIST)
+
+# Clock insertion and port register skew of the final layout
+clock-report:
+	@mkdir -p $(CHECKS_DIR)
+	LAYOUT_RESULTS=$(LAYOUT_RESULTS) SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    LAYER_PARASITICS_FILE=$(CURDIR)/flow/rc.tcl CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	    $(PNR) -no_splash -exit -threads 4 scripts/clock_report.tcl 2>&1 \
+	    | tee $(CHECKS_DIR)/clock_report.log | grep --line-buffered '^clock_report:'
+	@tail -n 1 $(CHECKS_DIR)/clock_report.log | grep -qx 'clock_report: PASS' \
+	    || { echo "clock_report: did not end on PASS, see $(CHECKS_DIR)/clock_report.log"; exit 1; }
