@@ -13,6 +13,10 @@ module ibc_align #(
 );
 
   localparam int COLUMNS = LANES + 7;
+  // Mux rows or columns served by one copy of an offset bit, and stage 3
+  // copies served by one stage 2 copy
+  localparam int SHARE = 3;
+  localparam int FANOUT = 16;
 
   // Tile samples by physical row and column
   logic [15:0][15:0][7:0]      tile;
@@ -23,6 +27,54 @@ module ibc_align #(
   logic [7:0][14:0][7:0]       columns_by8;
   logic [7:0][COLUMNS-1:0][7:0] columns_by4;
   logic                        strip_clk;
+
+  // Offsets of stages 2 and 3
+  // One register would drive over a thousand mux selects, so each step has a
+  // copy for every three rows of a tile column, or every three columns of a
+  // strip row, which drives 24 mux bits at most. The stage 2 copies feed 16 of
+  // these each.
+  logic [4:0]                  rows8_early_q;
+  logic [3:0]                  rows4_early_q;
+  logic [2:0]                  rows2_early_q;
+  logic [2:0]                  rows1_early_q;
+  logic [2:0]                  columns8_early_q;
+  logic [1:0]                  columns4_early_q;
+
+  logic [15:0][4:0]            rows8_select_q;
+  logic [15:0][3:0]            rows4_select_q;
+  logic [15:0][2:0]            rows2_select_q;
+  logic [15:0][2:0]            rows1_select_q;
+  logic [7:0][4:0]             columns8_select_q;
+  logic [7:0][3:0]             columns4_select_q;
+
+  // Copy the offsets
+  always_ff @(posedge clk) begin
+    rows8_early_q <= {5{row_offset[3]}};
+    rows4_early_q <= {4{row_offset[2]}};
+    rows2_early_q <= {3{row_offset[1]}};
+    rows1_early_q <= {3{row_offset[0]}};
+    columns8_early_q <= {3{column_offset[1]}};
+    columns4_early_q <= {2{column_offset[0]}};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 80; n++) begin
+      rows8_select_q[n / 5][n % 5] <= rows8_early_q[n / FANOUT];
+    end
+    for (int n = 0; n < 64; n++) begin
+      rows4_select_q[n / 4][n % 4] <= rows4_early_q[n / FANOUT];
+    end
+    for (int n = 0; n < 48; n++) begin
+      rows2_select_q[n / 3][n % 3] <= rows2_early_q[n / FANOUT];
+      rows1_select_q[n / 3][n % 3] <= rows1_early_q[n / FANOUT];
+    end
+    for (int n = 0; n < 40; n++) begin
+      columns8_select_q[n / 5][n % 5] <= columns8_early_q[n / FANOUT];
+    end
+    for (int n = 0; n < 32; n++) begin
+      columns4_select_q[n / 4][n % 4] <= columns4_early_q[n / FANOUT];
+    end
+  end
 
   // Unpack the read register
   always_comb begin
@@ -36,17 +88,19 @@ module ibc_align #(
   // Rotate rows in binary steps, because a 64-way mux per sample would cost
   // several times the area.
   always_comb begin
-    for (int i = 0; i < 15; i++) begin
-      rows_by8[i] = row_offset[3] ? tile[(i + 8) % 16] : tile[i];
-    end
-    for (int i = 0; i < 11; i++) begin
-      rows_by4[i] = row_offset[2] ? rows_by8[i + 4] : rows_by8[i];
-    end
-    for (int i = 0; i < 9; i++) begin
-      rows_by2[i] = row_offset[1] ? rows_by4[i + 2] : rows_by4[i];
-    end
-    for (int i = 0; i < 8; i++) begin
-      rows_by1[i] = row_offset[0] ? rows_by2[i + 1] : rows_by2[i];
+    for (int x = 0; x < 16; x++) begin
+      for (int i = 0; i < 15; i++) begin
+        rows_by8[i][x] = rows8_select_q[x][i / SHARE] ? tile[(i + 8) % 16][x] : tile[i][x];
+      end
+      for (int i = 0; i < 11; i++) begin
+        rows_by4[i][x] = rows4_select_q[x][i / SHARE] ? rows_by8[i + 4][x] : rows_by8[i][x];
+      end
+      for (int i = 0; i < 9; i++) begin
+        rows_by2[i][x] = rows2_select_q[x][i / SHARE] ? rows_by4[i + 2][x] : rows_by4[i][x];
+      end
+      for (int i = 0; i < 8; i++) begin
+        rows_by1[i][x] = rows1_select_q[x][i / SHARE] ? rows_by2[i + 1][x] : rows_by2[i][x];
+      end
     end
   end
 
@@ -54,10 +108,10 @@ module ibc_align #(
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       for (int j = 0; j < 15; j++) begin
-        columns_by8[i][j] = column_offset[1] ? rows_by1[i][(j + 8) % 16] : rows_by1[i][j];
+        columns_by8[i][j] = columns8_select_q[i][j / SHARE] ? rows_by1[i][(j + 8) % 16] : rows_by1[i][j];
       end
       for (int j = 0; j < COLUMNS; j++) begin
-        columns_by4[i][j] = column_offset[0] ? columns_by8[i][j + 4] : columns_by8[i][j];
+        columns_by4[i][j] = columns4_select_q[i][j / SHARE] ? columns_by8[i][j + 4] : columns_by8[i][j];
       end
     end
   end

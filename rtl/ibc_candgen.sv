@@ -3,6 +3,7 @@
 module ibc_candgen (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               pending_due,
   input  logic [9:0]         cfg_cols8,
   input  logic [9:0]         cfg_rows8,
@@ -38,25 +39,27 @@ module ibc_candgen (
   input  logic [8:0]         hit_row,
   output logic               search_req,
   output logic               search_pv,
+  output logic [3:0]         search_pv_copy,
   output logic [4:0]         search_rq,
   output logic [5:0]         search_cg,
   input  logic               search_gnt,
-  output logic signed [17:0] check_x,
-  output logic signed [17:0] check_y,
+  input  logic               write_req,
+  input  logic               hash_req,
+  output logic [15:0]        check_dx,
+  output logic [15:0]        check_dy,
   output logic [11:0]        check_block_x,
   output logic [11:0]        check_block_y,
   output logic [5:0]         check_row,
   output logic [5:0]         check_column,
-  output logic               align_enable,
   output logic [3:0]         align_row_offset,
   output logic [1:0]         align_column_offset,
+  output logic               align_enable,
   output logic               lane_valid,
   output logic               lane_main,
   output logic [1:0]         lane_sub,
-  output logic [15:0]        lane_group,
-  output logic [15:0]        lane_dy,
-  output logic [31:0]        lane_predictor,
-  output logic [31:0]        lane_predictor16,
+  output logic [3:0][1:0][6:0] lane_distance_x,
+  output logic [1:0][6:0]    lane_distance_y,
+  output logic               source_load,
   output logic [2:0]         source_select,
   output logic               result_valid,
   output logic               result_pv_read,
@@ -77,6 +80,53 @@ module ibc_candgen (
   localparam int PV_CREDITS = 8;
   localparam int BEST_SLOTS = 2;
   localparam int CARRY_BITS = 55;
+  // Copies of the accepted beat: hold copies enable the beat registers, read
+  // copies steer the request and the stage 1 registers.
+  localparam int HOLD_COPIES = 8;
+  localparam int READ_COPIES = 11;
+  // Copies of the list parity, each selecting a few record fields
+  localparam int PARITY_COPIES = 9;
+
+  // Add a small signed value to a word
+  function automatic logic [15:0] add_small(input logic [15:0] word, input logic [8:0] value);
+    logic [17:0] sum;
+    sum = add_tree(18'(word), 18'($signed(value)), 1'b0);
+    return sum[15:0];
+  endfunction
+
+  // Add two words by a prefix tree
+  // Written out so that the carry takes five levels. Synthesis builds a plain
+  // sum as a ripple wherever its estimate shows time, which the timing of the
+  // unbuffered netlist does not show.
+  function automatic logic [17:0] add_tree(input logic [17:0] a, input logic [17:0] b, input logic carry);
+    logic [17:0] generated;
+    logic [17:0] propagated;
+    logic [17:0] group_generated;
+    logic [17:0] group_propagated;
+    generated = a & b;
+    propagated = a ^ b;
+    group_generated = generated;
+    group_propagated = propagated;
+    group_generated[0] = generated[0] | (propagated[0] & carry);
+    for (int k = 0; k < 5; k++) begin
+      for (int i = 0; i < 18; i++) begin
+        if (((i >> k) & 1) == 1) begin
+          int j;
+          j = ((i >> (k + 1)) << (k + 1)) + (1 << k) - 1;
+          group_generated[i] = group_generated[i] | (group_propagated[i] & group_generated[j]);
+          group_propagated[i] = group_propagated[i] & group_propagated[j];
+        end
+      end
+    end
+    return propagated ^ {group_generated[16:0], carry};
+  endfunction
+
+  // Subtract two signed words
+  function automatic logic [16:0] subtract_tree(input logic [15:0] a, input logic [15:0] b);
+    logic [17:0] difference;
+    difference = add_tree(18'($signed(a)), ~18'($signed(b)), 1'b1);
+    return difference[16:0];
+  endfunction
 
   // Tile and superblock sequence
   logic                     tile_active_q;
@@ -87,13 +137,17 @@ module ibc_candgen (
   logic [6:0]               tile_width_q;
   logic [6:0]               tile_height_q;
   logic                     opened_q;
-  logic                     at_tile_end;
+  logic                     at_tile_end_q;
+  logic                     open_free_q;
+  logic [11:0]              open_need_q;
+  logic                     count_ok_q;
+  logic [11:0]              next_index_q;
+  logic [5:0]               next_row_q;
+  logic [5:0]               next_column_q;
+  logic [6:0]               last_column_q;
   logic                     lanes_empty;
   logic                     start_ok;
   logic                     next_ok;
-  logic [11:0]              next_index;
-  logic [5:0]               next_row;
-  logic [5:0]               next_column;
 
   // Pending hash inserts
   logic                     plan_first_q;
@@ -103,17 +157,35 @@ module ibc_candgen (
   logic [5:0]               plan_second_row_q;
   logic [5:0]               plan_second_column_q;
   logic                     plan_pending;
+  logic                     plan_first_next;
+  logic                     plan_second_next;
 
   // Lookup pointer
   logic [5:0]               lookup_block_q;
   logic [3:0]               lookup_count_q;
+  logic [3:0]               lookup_count_next;
+  logic [5:0]               lookup_block_next;
+  logic                     lk_valid_q;
 
   // PV intake
-  logic                     pv_accept;
+  logic                     pv_take;
+  logic [HOLD_COPIES-1:0]   pv_hold_q;
+  logic [READ_COPIES-1:0]   pv_read_q;
+  logic                     pv_high_q;
+  logic                     intake_open;
+  logic [1:0]               index_low;
+  logic [3:0]               pv_credit;
+  logic [1:0]               blocks_ahead;
   logic [5:0]               block_index_q;
   logic [1:0]               blocks_ahead_q;
   logic [3:0]               pv_credit_q;
   logic [1:0]               best_credit_q;
+  logic                     pv_ready_hold;
+  logic [7:0]               record_write;
+  logic [7:0]               record_entry_q;
+  logic [7:0]               hit_write_q;
+  logic [12:0]              hit_dx8_q;
+  logic [12:0]              hit_dy8_q;
   logic                     pv_first_q;
   logic                     pv_second_q;
   logic [63:0]              pv_data_q;
@@ -145,7 +217,9 @@ module ibc_candgen (
   logic                     list_active_q;
   logic                     list_parity_q;
   logic [1:0]               list_phase_q;
+  logic [2:0][1:0]          phase_copy_q;
   logic [2:0]               list_index_q;
+  logic [2:0][2:0]          index_copy_q;
   logic [6:0]               list_count_q;
   logic [4:0]               pattern_column_q;
   logic [5:0]               pattern_row_q;
@@ -153,6 +227,17 @@ module ibc_candgen (
   logic [15:0]              pattern_dy_q;
   logic [15:0]              pattern_start_q;
   logic                     more_groups_q;
+  logic [PARITY_COPIES-1:0] parity_copy_q;
+  // Copies of the group and block events of the last edge: 0 and 1 pick the
+  // current group, 2 steps the list state and 3 the group registers.
+  logic [3:0]               group_taken_q;
+  logic [3:0]               block_taken_q;
+
+  // First step of the lookahead
+  logic [31:0]              list_vector_q;
+  logic [2:0]               hit_found_q;
+  logic [1:0]               hit_index_q;
+  logic [31:0]              hit_vector_q;
 
   logic                     next_exists;
   logic [15:0]              next_group;
@@ -164,47 +249,68 @@ module ibc_candgen (
   logic [15:0]              next_pattern_group;
   logic [15:0]              next_pattern_dy;
 
-  logic [15:0]              start_group;
-  logic [15:0]              start_dy;
-  logic [15:0]              start_pattern_group;
-  logic [15:0]              start_pattern_dy;
+  // Values for the next group and the next block, registered ahead of use
+  logic [15:0]              upcoming_group_q;
+  logic [15:0]              upcoming_dy_q;
+  logic [1:0]               upcoming_phase_q;
+  logic [2:0]               upcoming_index_q;
+  logic [4:0]               upcoming_pattern_column_q;
+  logic [5:0]               upcoming_pattern_row_q;
+  logic [15:0]              upcoming_pattern_group_q;
+  logic [15:0]              upcoming_pattern_dy_q;
+  logic                     upcoming_parity;
+  logic [2:0]               upcoming_parity_q;
+  logic [31:0]              start_predictor_q;
+  logic [8:0]               pattern_left_q;
+  logic [8:0]               pattern_up_q;
+  logic [15:0]              start_group_q;
+  logic [15:0]              start_dy_q;
+  logic [15:0]              start_pattern_group_q;
+  logic [15:0]              start_pattern_dy_q;
 
   // Group in flight
   logic                     group_valid_q;
   logic [15:0]              group_d_q;
   logic [15:0]              group_dy_q;
   logic [1:0]               group_sub_q;
+  logic [15:0]              current_d;
+  logic [15:0]              current_dy;
 
   logic                     last_read;
   logic                     main_request;
-  logic                     pv_read_now;
   logic                     main_grant;
   logic                     block_done;
   logic                     group_next;
-  logic                     start_parity;
   logic                     start_block;
 
   // Read request
   logic [31:0]              pv_vector;
   logic [15:0]              pv_group;
-  logic signed [17:0]       pv_x;
-  logic signed [17:0]       pv_y;
   logic [11:0]              main_block_x;
   logic [11:0]              main_block_y;
-  logic signed [17:0]       main_x;
-  logic signed [17:0]       main_y;
-  logic signed [17:0]       request_x;
-  logic signed [17:0]       request_y;
+  logic [5:0]               pv_cg;
+  logic [4:0]               pv_rq;
+  logic [5:0]               main_cg;
+  logic [4:0]               main_rq;
   logic [CARRY_BITS-1:0]    request_carry;
 
   // Stage s holds the read whose bank addresses were registered s - 1 cycles
   // earlier.
   logic [8:1]               stage_valid_q;
-  logic [CARRY_BITS-1:0]    carry_q [1:8];
-  logic [1:0][31:0]         predictors_q [1:4];
-  logic [5:0]               offsets_q [2:3];
-  logic signed [17:0]       stage1_x_q;
-  logic signed [17:0]       stage1_y_q;
+  logic [CARRY_BITS-1:0]    carry1_q;
+  logic [CARRY_BITS-1:0]    carry_q [2:8];
+  logic                     stage1_clk;
+  logic [1:0][31:0]         predictors_q;
+
+  // Rate term distances of stages 2 to 4: x8, y8, x16 and y16 from the vector
+  // and the two predictors
+  logic [3:0][16:0]         rate_diff_q;
+  logic [3:0]               rate_sign_q;
+  logic [3:0][7:0]          rate_magnitude_q;
+  logic [3:0][1:0][6:0]     distance_x_q;
+  logic [1:0][6:0]          distance_y_q;
+  logic [15:0]              stage1_dx_q;
+  logic [15:0]              stage1_dy_q;
   logic [11:0]              stage1_block_x_q;
   logic [11:0]              stage1_block_y_q;
   logic [5:0]               stage1_row_q;
@@ -223,17 +329,39 @@ module ibc_candgen (
     end
   end
 
-  // Open superblocks in raster order
-  assign at_tile_end = (7'(sb_row_q) + 7'd1 == tile_height_q) && (7'(sb_column_q) + 7'd1 == tile_width_q);
-  assign lanes_empty = ~list_active_q & (blocks_ahead_q == 2'd0) & (stage_valid_q == '0) & ~pv_first_q & ~pv_second_q;
-  assign next_index = sb_index_q + 12'd1;
-  assign next_column = (7'(sb_column_q) + 7'd1 == tile_width_q) ? 6'd0 : sb_column_q + 6'd1;
-  assign next_row = (7'(sb_column_q) + 7'd1 == tile_width_q) ? sb_row_q + 6'd1 : sb_row_q;
+  // Prepare the next superblock and judge the written count ahead
+  // The intake stays open for 64 PV beats after each opening, so figures that
+  // are a few cycles old are never used. The count test adds a cycle only
+  // while the opening waits for reconstruction.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_tile_end_q <= 1'b0;
+      open_free_q <= 1'b1;
+      open_need_q <= 12'd0;
+      count_ok_q <= 1'b0;
+    end else begin
+      at_tile_end_q <= (7'(sb_row_q) + 7'd1 == tile_height_q) && (7'(sb_column_q) + 7'd1 == tile_width_q);
+      open_free_q <= sb_index_q < 12'd4;
+      open_need_q <= {sb_index_q[11:6] - 6'(sb_index_q[5:0] < 6'd3), sb_index_q[5:0] - 6'd3};
+      count_ok_q <= open_free_q | (written_count >= open_need_q);
+    end
+  end
 
-  assign start_ok = (~tile_active_q | at_tile_end) & ~intake_open_q & pending_due & lanes_empty
+  always_ff @(posedge clk) begin
+    logic row_end;
+    last_column_q <= tile_width_q - 7'd1;
+    row_end = 7'(sb_column_q) == last_column_q;
+    next_index_q <= {sb_index_q[11:6] + 6'(sb_index_q[5:0] == 6'h3F), sb_index_q[5:0] + 6'd1};
+    next_column_q <= row_end ? 6'd0 : sb_column_q + 6'd1;
+    next_row_q <= row_end ? sb_row_q + 6'd1 : sb_row_q;
+  end
+
+  // Open superblocks in raster order
+  assign lanes_empty = ~list_active_q & (blocks_ahead_q == 2'd0) & (stage_valid_q == '0) & ~pv_first_q & ~pv_second_q;
+
+  assign start_ok = (~tile_active_q | at_tile_end_q) & ~intake_open & pending_due & lanes_empty
                   & queue_free & source_available;
-  assign next_ok = tile_active_q & ~at_tile_end & ~intake_open_q & source_available & ~plan_pending
-                 & ((next_index < 12'd5) | (13'(written_count) + 13'd4 >= 13'(next_index)));
+  assign next_ok = tile_active_q & ~at_tile_end_q & ~intake_open & source_available & ~plan_pending & count_ok_q;
 
   assign open = start_ok | next_ok;
   assign tile_start = start_ok;
@@ -253,39 +381,50 @@ module ibc_candgen (
         sb_row_q <= 6'd0;
         sb_column_q <= 6'd0;
       end else if (next_ok) begin
-        sb_index_q <= next_index;
-        sb_row_q <= next_row;
-        sb_column_q <= next_column;
+        sb_index_q <= next_index_q;
+        sb_row_q <= next_row_q;
+        sb_column_q <= next_column_q;
       end
     end
   end
 
   // Plan the opening's inserts
+  // With m = min(c, c + W - 5), m >= 0 and m + 8 >= W reduce to one test for
+  // each side of W = 5.
+  always_comb begin
+    logic [7:0] c;
+    logic [7:0] w;
+    c = 8'(sb_column_q);
+    w = 8'(tile_width_q);
+    plan_first_next = plan_first_q;
+    plan_second_next = plan_second_q;
+    if (opened_q && cfg_hash_en) begin
+      plan_first_next = (sb_row_q != 6'd0) && ((c != 8'd0) || (w == 8'd5)) && ((w >= 8'd5) ? c + 8'd8 >= w : c + w >= 8'd5);
+      plan_second_next = c >= 8'd5;
+    end else if (ins_valid && ins_ready) begin
+      if (plan_first_q) begin
+        plan_first_next = 1'b0;
+      end else begin
+        plan_second_next = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
+    logic wide;
+    wide = tile_width_q >= 7'd5;
     if (!rst_n) begin
       plan_first_q <= 1'b0;
       plan_second_q <= 1'b0;
-    end else if (opened_q && cfg_hash_en) begin
-      logic signed [8:0] r;
-      logic signed [8:0] c;
-      logic signed [8:0] w;
-      logic signed [8:0] m;
-      r = 9'(sb_row_q);
-      c = 9'(sb_column_q);
-      w = 9'(tile_width_q);
-      m = (w >= 9'sd5) ? c : c + w - 9'sd5;
-      plan_first_q <= (r >= 9'sd1) && (m >= 9'sd0) && (m + 9'sd8 >= w) && ((c >= 9'sd1) || (w == 9'sd5));
-      plan_second_q <= c >= 9'sd5;
+    end else begin
+      plan_first_q <= plan_first_next;
+      plan_second_q <= plan_second_next;
+    end
+    if (opened_q) begin
       plan_first_row_q <= sb_row_q - 6'd1;
-      plan_first_column_q <= m[5:0];
+      plan_first_column_q <= wide ? sb_column_q : sb_column_q + 6'(tile_width_q) - 6'd5;
       plan_second_row_q <= sb_row_q;
       plan_second_column_q <= sb_column_q - 6'd5;
-    end else if (ins_valid && ins_ready) begin
-      if (plan_first_q) begin
-        plan_first_q <= 1'b0;
-      end else begin
-        plan_second_q <= 1'b0;
-      end
     end
   end
 
@@ -297,63 +436,101 @@ module ibc_candgen (
   assign ins_sb_col = plan_first_q ? plan_first_column_q : plan_second_column_q;
 
   // Look up loaded blocks
-  assign lk_valid = cfg_hash_en & (lookup_count_q != 4'd0) & ~((lookup_block_q == 6'd0) & plan_pending);
+  // The request is registered from the next state, so that its readers in both
+  // units hang on a register.
+  assign lk_valid = lk_valid_q;
   assign lk_id = lookup_block_q;
   assign lookup_select = lookup_block_q[2:0];
+  assign lookup_count_next = lookup_count_q + 4'(load_done & cfg_hash_en) - 4'(lk_valid & lk_ready);
+  assign lookup_block_next = lookup_block_q + 6'(lk_valid & lk_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_block_q <= 6'd0;
       lookup_count_q <= 4'd0;
+      lk_valid_q <= 1'b0;
     end else begin
-      lookup_count_q <= lookup_count_q + 4'(load_done & cfg_hash_en) - 4'(lk_valid & lk_ready);
-      if (lk_valid && lk_ready) begin
-        lookup_block_q <= lookup_block_q + 6'd1;
-      end
+      lookup_count_q <= lookup_count_next;
+      lookup_block_q <= lookup_block_next;
+      lk_valid_q <= cfg_hash_en & (lookup_count_next != 4'd0)
+                  & ~((lookup_block_next == 6'd0) & (plan_first_next | plan_second_next));
     end
   end
 
   // Take PV beats at most one 16x16 block ahead of the main pass, so that two
   // records and two store halves are enough.
-  assign pv_accept = pv_valid & pv_ready;
+  // pv_valid arrives late in the cycle, so only the beat registers below take
+  // it. The count of a beat follows one edge later, and until then its readers
+  // see it through pv_first_q.
+  assign pv_take = pv_valid & pv_ready;
+
+  assign intake_open = intake_open_q & ~(pv_first_q & (pv_block_q == 6'd63));
+  assign index_low = block_index_q[1:0] + 2'(pv_first_q);
+  assign pv_credit = pv_credit_q - (pv_first_q ? 4'd2 : 4'd0);
+  assign blocks_ahead = blocks_ahead_q + 2'(pv_first_q && pv_block_q[1:0] == 2'd0);
+  assign pv_ready_hold = intake_open & (pv_credit >= 4'd2) & ((index_low != 2'd0) | (blocks_ahead != 2'd2));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pv_ready <= 1'b0;
+      pv_first_q <= 1'b0;
+      pv_hold_q <= '0;
+      pv_read_q <= '0;
+      pv_second_q <= 1'b0;
+      pv_high_q <= 1'b0;
+    end else begin
+      pv_ready <= ~pv_take & pv_ready_hold;
+      pv_first_q <= pv_take;
+      pv_hold_q <= {HOLD_COPIES{pv_take}};
+      pv_read_q <= {READ_COPIES{pv_take | pv_first_q}};
+      pv_second_q <= pv_first_q;
+      pv_high_q <= pv_first_q;
+    end
+  end
+
+  // Count the beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       intake_open_q <= 1'b0;
       block_index_q <= 6'd0;
-      pv_first_q <= 1'b0;
-      pv_second_q <= 1'b0;
       blocks_ahead_q <= 2'd0;
       pv_credit_q <= 4'(PV_CREDITS);
       best_credit_q <= 2'(BEST_SLOTS);
     end else begin
-      pv_ready <= ~pv_accept & intake_open_q & (pv_credit_q >= 4'd2)
-                & ((block_index_q[1:0] != 2'd0) | (blocks_ahead_q != 2'd2));
-      pv_first_q <= pv_accept;
-      pv_second_q <= pv_first_q;
-      blocks_ahead_q <= blocks_ahead_q + 2'(pv_accept && block_index_q[1:0] == 2'd0) - 2'(block_done);
-      pv_credit_q <= pv_credit_q - (pv_accept ? 4'd2 : 4'd0) + 4'(pv_dequeue);
+      intake_open_q <= open | intake_open;
+      block_index_q <= block_index_q + 6'(pv_first_q);
+      blocks_ahead_q <= blocks_ahead - 2'(block_done);
+      pv_credit_q <= pv_credit + 4'(pv_dequeue);
       best_credit_q <= best_credit_q - 2'(block_done) + 2'(best_free);
-      if (open) begin
-        intake_open_q <= 1'b1;
-      end else if (pv_accept && block_index_q == 6'd63) begin
-        intake_open_q <= 1'b0;
-      end
-      if (pv_accept) begin
-        block_index_q <= block_index_q + 6'd1;
-      end
     end
   end
 
+  // Sample the beat and its position at every edge but the one after an
+  // acceptance. The link takes no beat in that cycle, so the accepted beat stays
+  // for both PV reads without an enable from the late pv_valid.
   always_ff @(posedge clk) begin
-    if (pv_accept) begin
-      pv_data_q <= pv_data;
+    for (int k = 0; k < HOLD_COPIES; k++) begin
+      if (!pv_hold_q[k]) begin
+        pv_data_q[8 * k +: 8] <= pv_data[8 * k +: 8];
+      end
+    end
+    if (!pv_hold_q[0]) begin
       pv_block_q <= block_index_q;
+      pv_superblock_q[3:0] <= sb_index_q[3:0];
+    end
+    if (!pv_hold_q[1]) begin
       pv_block_x_q <= {sb_column_q, block_index_q[4], block_index_q[2], block_index_q[0], 3'd0};
+    end
+    if (!pv_hold_q[2]) begin
       pv_block_y_q <= {sb_row_q, block_index_q[5], block_index_q[3], block_index_q[1], 3'd0};
-      pv_superblock_q <= sb_index_q;
+    end
+    if (!pv_hold_q[3]) begin
+      pv_superblock_q[11:4] <= sb_index_q[11:4];
+    end
+    if (!pv_hold_q[4]) begin
       pv_row_q <= sb_row_q;
+    end
+    if (!pv_hold_q[5]) begin
       pv_column_q <= sb_column_q;
     end
   end
@@ -361,6 +538,21 @@ module ibc_candgen (
   // Load the PV source block
   assign load = pv_first_q;
   assign load_block = pv_block_q;
+
+  // Mark the record entry of the accepted beat
+  // The entry is decoded with the beat registers, so that only the hold copy
+  // steers each group of record registers.
+  always_ff @(posedge clk) begin
+    if (!pv_hold_q[6]) begin
+      record_entry_q <= 8'd1 << block_index_q[2:0];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      record_write[k] = pv_hold_q[k] & record_entry_q[k];
+    end
+  end
 
   // Fill the records
   always_ff @(posedge clk) begin
@@ -370,14 +562,16 @@ module ibc_candgen (
       record_answers_q <= '0;
       record_hit_q <= '0;
     end else begin
-      if (pv_first_q && pv_block_q[1:0] == 2'd0) begin
-        record_valid_q[pv_block_q[2]] <= 1'b1;
-        record_complete_q[pv_block_q[2]] <= 1'b0;
-        record_answers_q[pv_block_q[2]] <= 3'd0;
-        record_hit_q[pv_block_q[2]] <= 4'd0;
-      end
-      if (pv_first_q && pv_block_q[1:0] == 2'd3) begin
-        record_complete_q[pv_block_q[2]] <= 1'b1;
+      for (int p = 0; p < 2; p++) begin
+        if (record_write[4 * p]) begin
+          record_valid_q[p] <= 1'b1;
+          record_complete_q[p] <= 1'b0;
+          record_answers_q[p] <= 3'd0;
+          record_hit_q[p] <= 4'd0;
+        end
+        if (record_write[4 * p + 3]) begin
+          record_complete_q[p] <= 1'b1;
+        end
       end
       if (hit_valid) begin
         record_answers_q[hit_id[2]] <= record_answers_q[hit_id[2]] + 3'd1;
@@ -386,31 +580,48 @@ module ibc_candgen (
         end
       end
       if (block_done) begin
-        record_valid_q[list_parity_q] <= 1'b0;
+        record_valid_q[parity_copy_q[0]] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pv_first_q) begin
-      record_pv0_q[pv_block_q[2]][pv_block_q[1:0]] <= pv_data_q[31:0];
-      record_pv1_q[pv_block_q[2]][pv_block_q[1:0]] <= pv_data_q[63:32];
-      if (pv_block_q[1:0] == 2'd0) begin
-        record_x_q[pv_block_q[2]] <= pv_block_x_q;
-        record_y_q[pv_block_q[2]] <= pv_block_y_q;
-        record_superblock_q[pv_block_q[2]] <= pv_superblock_q;
-        record_row_q[pv_block_q[2]] <= pv_row_q;
-        record_column_q[pv_block_q[2]] <= pv_column_q;
-        record_block16_q[pv_block_q[2]] <= pv_block_q[5:2];
+    for (int k = 0; k < 8; k++) begin
+      if (record_write[k]) begin
+        record_pv0_q[k / 4][k % 4] <= pv_data_q[31:0];
+        record_pv1_q[k / 4][k % 4] <= pv_data_q[63:32];
       end
     end
-    if (hit_valid && hit) begin
-      logic [11:0] hit_block_x;
-      logic [11:0] hit_block_y;
-      hit_block_x = record_x_q[hit_id[2]] | {8'd0, hit_id[0], 3'd0};
-      hit_block_y = record_y_q[hit_id[2]] | {8'd0, hit_id[1], 3'd0};
-      record_hit_vector_q[hit_id[2]][hit_id[1:0]] <= {{4'd0, hit_row, 3'd0} - {4'd0, hit_block_y},
-                                                      {4'd0, hit_col, 3'd0} - {4'd0, hit_block_x}};
+    for (int p = 0; p < 2; p++) begin
+      if (record_write[4 * p]) begin
+        record_x_q[p] <= pv_block_x_q;
+        record_y_q[p] <= pv_block_y_q;
+        record_superblock_q[p] <= pv_superblock_q;
+        record_row_q[p] <= pv_row_q;
+        record_column_q[p] <= pv_column_q;
+        record_block16_q[p] <= pv_block_q[5:2];
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (hit_write_q[k]) begin
+        record_hit_vector_q[k / 4][k % 4] <= {hit_dy8_q, 3'd0, hit_dx8_q, 3'd0};
+      end
+    end
+  end
+
+  // Form the vector of a hit
+  // The list reads it no earlier than its ninth group, so the write may follow
+  // the answer by a cycle. Both positions are whole 8x8 blocks, so the
+  // difference is taken in 8-sample units.
+  always_ff @(posedge clk) begin
+    logic [8:0] hit_block_x8;
+    logic [8:0] hit_block_y8;
+    hit_block_x8 = record_x_q[hit_id[2]][11:3] | {8'd0, hit_id[0]};
+    hit_block_y8 = record_y_q[hit_id[2]][11:3] | {8'd0, hit_id[1]};
+    hit_dx8_q <= 13'($signed({1'b0, hit_col} - {1'b0, hit_block_x8}));
+    hit_dy8_q <= 13'($signed({1'b0, hit_row} - {1'b0, hit_block_y8}));
+    for (int k = 0; k < 8; k++) begin
+      hit_write_q[k] <= hit_valid & hit & (hit_id[2:0] == 3'(k));
     end
   end
 
@@ -420,174 +631,241 @@ module ibc_candgen (
     end
   end
 
-  // Find the next group
-  always_comb begin
-    logic [31:0] vector;
-    logic [3:0] hits_left;
+  // Read the list entry and the next hit
+  // Each half of the hit vector has its own search, from its own copies of
+  // the parity and the index.
+  function automatic logic [2:0] next_hit(input logic [3:0] hits, input logic [2:0] index);
     logic found;
     logic [1:0] found_index;
-    logic use_pattern;
-    vector = list_index_q[0] ? record_pv1_q[list_parity_q][list_index_q[2:1]]
-                             : record_pv0_q[list_parity_q][list_index_q[2:1]];
-    for (int h = 0; h < 4; h++) begin
-      hits_left[h] = record_hit_q[list_parity_q][h] && (3'(h) >= list_index_q);
-    end
     found = 1'b0;
     found_index = 2'd0;
     for (int h = 3; h >= 0; h--) begin
-      if (hits_left[h]) begin
+      if (hits[h] && (3'(h) >= index)) begin
         found = 1'b1;
         found_index = 2'(h);
       end
     end
-    next_phase = list_phase_q;
-    next_list_index = list_index_q;
+    return {found, found_index};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [2:0] low_hit;
+    logic [2:0] high_hit;
+    logic [31:0] low_vector;
+    logic [31:0] high_vector;
+    list_vector_q <= index_copy_q[0][0] ? record_pv1_q[parity_copy_q[1]][index_copy_q[0][2:1]]
+                                        : record_pv0_q[parity_copy_q[1]][index_copy_q[0][2:1]];
+    low_hit = next_hit(record_hit_q[parity_copy_q[2]], index_copy_q[1]);
+    high_hit = next_hit(record_hit_q[parity_copy_q[8]], index_copy_q[2]);
+    low_vector = record_hit_vector_q[parity_copy_q[2]][low_hit[1:0]];
+    high_vector = record_hit_vector_q[parity_copy_q[8]][high_hit[1:0]];
+    hit_found_q <= {3{low_hit[2]}};
+    hit_index_q <= low_hit[1:0];
+    hit_vector_q <= {high_vector[31:16], low_vector[15:0]};
+  end
+
+  // Find the next group
+  // Each wide field takes its own copy of the phase, which picks the entry of
+  // the PV list, the next hit or the next pattern step.
+  always_comb begin
+    logic [2:0] from_pv;
+    logic [2:0] from_hit;
+    logic pattern_wrap;
+    for (int c = 0; c < 3; c++) begin
+      from_pv[c] = phase_copy_q[c] == PHASE_PV;
+      from_hit[c] = (phase_copy_q[c] == PHASE_HASH) & hit_found_q[c];
+    end
+    pattern_wrap = pattern_column_q + 5'd1 == cfg_pat_cols;
+    next_group = from_pv[0] ? {list_vector_q[15:2], 2'b00}
+               : (from_hit[0] ? {hit_vector_q[15:2], 2'b00} : pattern_group_q);
+    next_dy = from_pv[1] ? list_vector_q[31:16] : (from_hit[1] ? hit_vector_q[31:16] : pattern_dy_q);
     next_pattern_column = pattern_column_q;
     next_pattern_row = pattern_row_q;
     next_pattern_group = pattern_group_q;
     next_pattern_dy = pattern_dy_q;
-    next_group = pattern_group_q;
-    next_dy = pattern_dy_q;
-    next_exists = 1'b0;
-    use_pattern = 1'b0;
-    if (list_phase_q == PHASE_PV) begin
-      next_exists = 1'b1;
-      next_group = {vector[15:2], 2'b00};
-      next_dy = vector[31:16];
-      next_list_index = list_index_q + 3'd1;
-      if (list_index_q == 3'd7) begin
-        next_phase = cfg_hash_en ? PHASE_HASH : PHASE_PATTERN;
-        next_list_index = 3'd0;
-      end
-    end else if (list_phase_q == PHASE_HASH && found) begin
-      vector = record_hit_vector_q[list_parity_q][found_index];
-      next_exists = 1'b1;
-      next_group = {vector[15:2], 2'b00};
-      next_dy = vector[31:16];
-      next_list_index = 3'(found_index) + 3'd1;
-    end else begin
-      use_pattern = 1'b1;
-    end
-    if (use_pattern) begin
-      next_phase = PHASE_PATTERN;
-      next_exists = (pattern_row_q < cfg_pat_rows) && (cfg_pat_cols != 5'd0);
-      if (pattern_column_q + 5'd1 == cfg_pat_cols) begin
+    if (!from_pv[2] && !from_hit[2]) begin
+      if (pattern_wrap) begin
         next_pattern_column = 5'd0;
         next_pattern_row = pattern_row_q + 6'd1;
         next_pattern_group = pattern_start_q;
-        next_pattern_dy = pattern_dy_q + 16'd1;
+        next_pattern_dy = add_small(pattern_dy_q, 9'd1);
       end else begin
         next_pattern_column = pattern_column_q + 5'd1;
-        next_pattern_group = pattern_group_q + 16'd4;
+        next_pattern_group = add_small(pattern_group_q, 9'd4);
       end
+    end
+    if (list_phase_q == PHASE_PV) begin
+      next_exists = 1'b1;
+      next_phase = (list_index_q == 3'd7) ? (cfg_hash_en ? PHASE_HASH : PHASE_PATTERN) : PHASE_PV;
+      next_list_index = (list_index_q == 3'd7) ? 3'd0 : list_index_q + 3'd1;
+    end else if (list_phase_q == PHASE_HASH && hit_found_q[0]) begin
+      next_exists = 1'b1;
+      next_phase = PHASE_HASH;
+      next_list_index = 3'(hit_index_q) + 3'd1;
+    end else begin
+      next_exists = (pattern_row_q < cfg_pat_rows) && (cfg_pat_cols != 5'd0);
+      next_phase = PHASE_PATTERN;
+      next_list_index = list_index_q;
     end
     if (list_count_q >= cfg_budget) begin
       next_exists = 1'b0;
     end
   end
 
-  // Start a block list
-  always_comb begin
-    logic [31:0] predictor;
-    predictor = record_pv0_q[start_parity][0];
-    start_group = {predictor[15:2], 2'b00};
-    start_dy = predictor[31:16];
-    start_pattern_group = start_group - {9'd0, cfg_pat_cols[4:1], 2'b00};
-    start_pattern_dy = start_dy - 16'(cfg_pat_rows[5:1]);
+  // Register the next group ahead
+  // A group takes four grants. The list state follows a group or block change
+  // one edge late and the lookahead takes two more, so both are current by the
+  // cycle of the fourth grant.
+  always_ff @(posedge clk) begin
+    upcoming_group_q <= next_group;
+    upcoming_dy_q <= next_dy;
+    upcoming_phase_q <= next_phase;
+    upcoming_index_q <= next_list_index;
+    upcoming_pattern_column_q <= next_pattern_column;
+    upcoming_pattern_row_q <= next_pattern_row;
+    upcoming_pattern_group_q <= next_pattern_group;
+    upcoming_pattern_dy_q <= next_pattern_dy;
+  end
+
+  // Register the start of the next block list
+  // The next list to start is the other record while a list runs, else this one.
+  // A record is complete at least six cycles after its first entry, so two
+  // stages are in time. The copies of the parity toggle with each block start.
+  assign upcoming_parity = upcoming_parity_q[0];
+
+  always_ff @(posedge clk) begin
+    pattern_left_q <= -9'({cfg_pat_cols[4:1], 2'b00});
+    pattern_up_q <= -9'(cfg_pat_rows[5:1]);
+    start_predictor_q <= record_pv0_q[upcoming_parity][0];
+    start_group_q <= {start_predictor_q[15:2], 2'b00};
+    start_dy_q <= start_predictor_q[31:16];
+    start_pattern_group_q <= add_small({start_predictor_q[15:2], 2'b00}, pattern_left_q);
+    start_pattern_dy_q <= add_small(start_predictor_q[31:16], pattern_up_q);
   end
 
   // Issue a block's last read only with a result slot free, so that a stalled
   // port loses no best message.
   assign last_read = (group_sub_q == 2'd3) & ~more_groups_q;
   assign main_request = group_valid_q & (~last_read | (best_credit_q != 2'd0));
-  assign pv_read_now = pv_first_q | pv_second_q;
-  assign main_grant = search_gnt & ~pv_read_now;
+  // Grant the main read as the window does, from the requests themselves.
+  assign main_grant = main_request & ~pv_read_q[1] & ~write_req & ~hash_req;
   assign block_done = main_grant & last_read;
   assign group_next = main_grant & (group_sub_q == 2'd3) & more_groups_q;
-  assign start_parity = block_done ? ~list_parity_q : list_parity_q;
-  assign start_block = (block_done | ~list_active_q) & record_ready[start_parity];
-  assign reads_done = block_done & (record_block16_q[list_parity_q] == 4'd15);
+  assign start_block = (block_done | ~list_active_q) & record_ready[upcoming_parity_q[1]];
+  assign reads_done = block_done & (record_block16_q[parity_copy_q[0]] == 4'd15);
 
+  // Step the group and the block at once
+  // Only these registers follow the late grant. The rest of the list state
+  // follows at the next edge, from the registered events.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_active_q <= 1'b0;
       list_parity_q <= 1'b0;
+      parity_copy_q <= '0;
       group_valid_q <= 1'b0;
       group_sub_q <= 2'd0;
-      more_groups_q <= 1'b0;
-      list_phase_q <= PHASE_PV;
-      list_index_q <= 3'd0;
-      list_count_q <= 7'd0;
-      pattern_column_q <= 5'd0;
-      pattern_row_q <= 6'd0;
+      group_taken_q <= '0;
+      block_taken_q <= '0;
+      upcoming_parity_q <= '0;
     end else begin
-      more_groups_q <= list_active_q & next_exists;
+      upcoming_parity_q <= upcoming_parity_q ^ {3{start_block}};
+      group_taken_q <= {4{group_next}};
+      block_taken_q <= {4{start_block}};
       if (start_block) begin
         list_active_q <= 1'b1;
-        list_parity_q <= start_parity;
+        list_parity_q <= upcoming_parity_q[2];
+        parity_copy_q <= {PARITY_COPIES{upcoming_parity_q[2]}};
         group_valid_q <= 1'b1;
         group_sub_q <= 2'd0;
-        list_phase_q <= PHASE_PV;
-        list_index_q <= 3'd1;
-        list_count_q <= 7'd1;
-        pattern_column_q <= 5'd0;
-        pattern_row_q <= 6'd0;
       end else if (block_done) begin
         list_active_q <= 1'b0;
         list_parity_q <= ~list_parity_q;
+        parity_copy_q <= ~parity_copy_q;
         group_valid_q <= 1'b0;
       end else if (group_next) begin
         group_sub_q <= 2'd0;
-        list_phase_q <= next_phase;
-        list_index_q <= next_list_index;
-        list_count_q <= list_count_q + 7'd1;
-        pattern_column_q <= next_pattern_column;
-        pattern_row_q <= next_pattern_row;
       end else if (main_grant) begin
         group_sub_q <= group_sub_q + 2'd1;
       end
     end
   end
 
+  // Step the list state
   always_ff @(posedge clk) begin
-    if (start_block) begin
-      group_d_q <= start_group;
-      group_dy_q <= start_dy;
-      pattern_group_q <= start_pattern_group;
-      pattern_start_q <= start_pattern_group;
-      pattern_dy_q <= start_pattern_dy;
-    end else if (group_next) begin
-      group_d_q <= next_group;
-      group_dy_q <= next_dy;
-      pattern_group_q <= next_pattern_group;
-      pattern_dy_q <= next_pattern_dy;
+    if (!rst_n) begin
+      more_groups_q <= 1'b0;
+    end else begin
+      more_groups_q <= list_active_q & next_exists;
     end
   end
 
+  // The list state is read only while a list runs, and every list starts by
+  // loading it, so it has no reset.
+  always_ff @(posedge clk) begin
+    if (block_taken_q[2]) begin
+      list_phase_q <= PHASE_PV;
+      phase_copy_q <= {3{PHASE_PV}};
+      list_index_q <= 3'd1;
+      index_copy_q <= {3{3'd1}};
+      list_count_q <= 7'd1;
+      pattern_column_q <= 5'd0;
+      pattern_row_q <= 6'd0;
+    end else if (group_taken_q[2]) begin
+      list_phase_q <= upcoming_phase_q;
+      phase_copy_q <= {3{upcoming_phase_q}};
+      list_index_q <= upcoming_index_q;
+      index_copy_q <= {3{upcoming_index_q}};
+      list_count_q <= list_count_q + 7'd1;
+      pattern_column_q <= upcoming_pattern_column_q;
+      pattern_row_q <= upcoming_pattern_row_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_taken_q[3]) begin
+      group_d_q <= start_group_q;
+      group_dy_q <= start_dy_q;
+      pattern_group_q <= start_pattern_group_q;
+      pattern_start_q <= start_pattern_group_q;
+      pattern_dy_q <= start_pattern_dy_q;
+    end else if (group_taken_q[3]) begin
+      group_d_q <= upcoming_group_q;
+      group_dy_q <= upcoming_dy_q;
+      pattern_group_q <= upcoming_pattern_group_q;
+      pattern_dy_q <= upcoming_pattern_dy_q;
+    end
+  end
+
+  // Take the group of the last edge from where it was prepared
+  assign current_d = group_taken_q[0] ? upcoming_group_q : (block_taken_q[0] ? start_group_q : group_d_q);
+  assign current_dy = group_taken_q[1] ? upcoming_dy_q : (block_taken_q[1] ? start_dy_q : group_dy_q);
+
   // Form the read request
-  assign pv_vector = pv_second_q ? pv_data_q[63:32] : pv_data_q[31:0];
+  // Blocks sit on 8-sample and groups on 4-sample columns, so the bank address
+  // bits need only short sums.
+  assign pv_vector = pv_high_q ? pv_data_q[63:32] : pv_data_q[31:0];
   assign pv_group = {pv_vector[15:2], 2'b00};
-  assign pv_x = $signed({6'd0, pv_block_x_q}) + 18'($signed(pv_group));
-  assign pv_y = $signed({6'd0, pv_block_y_q}) + 18'($signed(pv_vector[31:16]));
+  assign pv_cg = pv_block_x_q[8:3] + pv_group[8:3];
+  assign pv_rq = {pv_block_y_q[6:3] + pv_vector[22:19], pv_vector[18]};
 
-  assign main_block_x = record_x_q[list_parity_q] | {8'd0, group_sub_q[0], 3'd0};
-  assign main_block_y = record_y_q[list_parity_q] | {8'd0, group_sub_q[1], 3'd0};
-  assign main_x = $signed({6'd0, main_block_x}) + 18'($signed(group_d_q));
-  assign main_y = $signed({6'd0, main_block_y}) + 18'($signed(group_dy_q));
+  assign main_block_x = record_x_q[parity_copy_q[3]] | {8'd0, group_sub_q[0], 3'd0};
+  assign main_block_y = record_y_q[parity_copy_q[3]] | {8'd0, group_sub_q[1], 3'd0};
+  assign main_cg = main_block_x[8:3] + current_d[8:3];
+  assign main_rq = {main_block_y[6:3] + current_dy[6:3], current_dy[2]};
 
-  assign request_x = pv_read_now ? pv_x : main_x;
-  assign request_y = pv_read_now ? pv_y : main_y;
-
-  assign search_req = pv_read_now | main_request;
-  assign search_pv = pv_read_now;
-  assign search_rq = request_y[6:2];
-  assign search_cg = request_x[8:3];
+  // Copies of the PV read flag serve the window, the grant, the address, the
+  // carry, the stage 1 registers and the predictors.
+  assign search_req = pv_read_q[0] | main_request;
+  assign search_pv = pv_read_q[0];
+  assign search_pv_copy = pv_read_q[10:7];
+  assign search_cg = pv_read_q[2] ? pv_cg : main_cg;
+  assign search_rq = pv_read_q[2] ? pv_rq : main_rq;
 
   // Pack kind, PV, lane, group, dy, block, superblock, last
-  assign request_carry = pv_read_now
+  assign request_carry = pv_read_q[3]
     ? {1'b1, pv_second_q, pv_vector[1:0], pv_group, pv_vector[31:16], pv_block_q, pv_superblock_q, 1'b0}
-    : {1'b0, 1'b0, 2'd0, group_d_q, group_dy_q, record_block16_q[list_parity_q], group_sub_q,
-       record_superblock_q[list_parity_q], last_read};
+    : {1'b0, 1'b0, 2'd0, current_d, current_dy, record_block16_q[parity_copy_q[4]], group_sub_q,
+       record_superblock_q[parity_copy_q[4]], last_read};
 
   // Register stage 1
   always_ff @(posedge clk) begin
@@ -598,60 +876,111 @@ module ibc_candgen (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (search_gnt) begin
-      stage1_x_q <= request_x;
-      stage1_y_q <= request_y;
-      if (pv_read_now) begin
-        stage1_block_x_q <= pv_block_x_q;
-        stage1_block_y_q <= pv_block_y_q;
-        stage1_row_q <= pv_row_q;
-        stage1_column_q <= pv_column_q;
-      end else begin
-        stage1_block_x_q <= main_block_x;
-        stage1_block_y_q <= main_block_y;
-        stage1_row_q <= record_row_q[list_parity_q];
-        stage1_column_q <= record_column_q[list_parity_q];
-      end
+  // The grant reaches every register of stage 1, so it gates their clock
+  // instead of steering each one.
+  ibc_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (search_gnt),
+    .test_enable (scan_en),
+    .gclk        (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    if (pv_read_q[4]) begin
+      stage1_dx_q <= pv_group;
+      stage1_dy_q <= pv_vector[31:16];
+      stage1_block_x_q <= pv_block_x_q;
+      stage1_block_y_q <= pv_block_y_q;
+      stage1_row_q <= pv_row_q;
+      stage1_column_q <= pv_column_q;
+    end else begin
+      stage1_dx_q <= current_d;
+      stage1_dy_q <= current_dy;
+      stage1_block_x_q <= main_block_x;
+      stage1_block_y_q <= main_block_y;
+      stage1_row_q <= record_row_q[parity_copy_q[5]];
+      stage1_column_q <= record_column_q[parity_copy_q[5]];
     end
   end
 
   // Carry the read down
-  always_ff @(posedge clk) begin
-    if (search_gnt) begin
-      carry_q[1] <= request_carry;
-      predictors_q[1] <= pv_read_now ? {pv_data_q[31:0], pv_data_q[31:0]}
-                                     : {record_pv0_q[list_parity_q][0], record_pv0_q[list_parity_q][group_sub_q]};
-    end
-    for (int s = 2; s <= 8; s++) begin
-      carry_q[s] <= carry_q[s - 1];
-    end
-    for (int s = 2; s <= 4; s++) begin
-      predictors_q[s] <= predictors_q[s - 1];
-    end
-    offsets_q[2] <= {stage1_y_q[3:0], stage1_x_q[3:2]};
-    offsets_q[3] <= offsets_q[2];
+  always_ff @(posedge stage1_clk) begin
+    carry1_q <= request_carry;
+    predictors_q[1] <= pv_read_q[5] ? pv_data_q[31:0] : record_pv0_q[parity_copy_q[6]][0];
+    predictors_q[0] <= pv_read_q[6] ? pv_data_q[31:0] : record_pv0_q[parity_copy_q[7]][group_sub_q];
   end
 
-  assign check_x = stage1_x_q;
-  assign check_y = stage1_y_q;
+  always_ff @(posedge clk) begin
+    carry_q[2] <= carry1_q;
+    for (int s = 3; s <= 8; s++) begin
+      carry_q[s] <= carry_q[s - 1];
+    end
+  end
+
+  // Measure the rate distances
+  // A lane scores dx = group + lane, so each lane takes |group - p.dx + lane|.
+  // Stage 2 forms the differences, stage 3 their size in one's complement,
+  // saturated at 255, and stage 4 each lane's distance, clipped at 127.
+  always_ff @(posedge clk) begin
+    logic [15:0] group;
+    logic [15:0] dy;
+    group = carry1_q[50:35];
+    dy = carry1_q[34:19];
+    rate_diff_q[0] <= subtract_tree(group, predictors_q[0][15:0]);
+    rate_diff_q[1] <= subtract_tree(dy, predictors_q[0][31:16]);
+    rate_diff_q[2] <= subtract_tree(group, predictors_q[1][15:0]);
+    rate_diff_q[3] <= subtract_tree(dy, predictors_q[1][31:16]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      logic [16:0] size;
+      size = rate_diff_q[i][16] ? ~rate_diff_q[i] : rate_diff_q[i];
+      rate_sign_q[i] <= rate_diff_q[i][16];
+      rate_magnitude_q[i] <= (size[16:8] != 9'd0) ? 8'hFF : size[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      logic [7:0] size;
+      size = rate_magnitude_q[2 * j + 1];
+      distance_y_q[j] <= (size >= 8'd127) ? 7'd127 : size[6:0] + 7'(rate_sign_q[2 * j + 1]);
+      for (int l = 0; l < 4; l++) begin
+        logic signed [9:0] offset;
+        logic [9:0] distance;
+        offset = rate_sign_q[2 * j] ? $signed(10'(rate_magnitude_q[2 * j])) + 10'sd1 - 10'(l)
+                                    : $signed(10'(rate_magnitude_q[2 * j])) + 10'(l);
+        distance = (offset < 0) ? -offset : offset;
+        distance_x_q[l][j] <= (distance >= 10'd127) ? 7'd127 : distance[6:0];
+      end
+    end
+  end
+
+
+  assign check_dx = stage1_dx_q;
+  assign check_dy = stage1_dy_q;
   assign check_block_x = stage1_block_x_q;
   assign check_block_y = stage1_block_y_q;
   assign check_row = stage1_row_q;
   assign check_column = stage1_column_q;
 
+  // Offsets of the strip in the tile
+  // The block's own low bits are zero, so the position's low bits need no carry.
+  // The alignment registers its own copies of them in stages 2 and 3.
+  assign align_row_offset = {stage1_block_y_q[3] ^ stage1_dy_q[3], stage1_dy_q[2:0]};
+  assign align_column_offset = {stage1_block_x_q[3] ^ stage1_dx_q[3], stage1_dx_q[2]};
   assign align_enable = stage_valid_q[3];
-  assign align_row_offset = offsets_q[3][5:2];
-  assign align_column_offset = offsets_q[3][1:0];
+
+  // The source buffer registers the lanes' source block in stage 4.
+  assign source_load = stage_valid_q[3];
+  assign source_select = carry_q[3][15:13];
 
   assign lane_valid = stage_valid_q[4];
   assign lane_main = ~carry_q[4][54];
   assign lane_sub = carry_q[4][14:13];
-  assign lane_group = carry_q[4][50:35];
-  assign lane_dy = carry_q[4][34:19];
-  assign lane_predictor = predictors_q[4][0];
-  assign lane_predictor16 = predictors_q[4][1];
-  assign source_select = carry_q[4][15:13];
+  assign lane_distance_x = distance_x_q;
+  assign lane_distance_y = distance_y_q;
 
   assign result_valid = stage_valid_q[8];
   assign result_pv_read = carry_q[8][54];

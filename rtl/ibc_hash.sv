@@ -3,6 +3,7 @@
 module ibc_hash (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          clear,
   output logic          clear_busy,
   input  logic          ins_valid,
@@ -10,6 +11,7 @@ module ibc_hash (
   input  logic [5:0]    ins_sb_row,
   input  logic [5:0]    ins_sb_col,
   output logic          rd_req,
+  output logic [3:0]    rd_req_copy,
   input  logic          rd_gnt,
   output logic [4:0]    rd_rq,
   output logic [5:0]    rd_cg,
@@ -29,7 +31,9 @@ module ibc_hash (
 
   localparam logic [31:0] POLYNOMIAL = 32'h82F63B78;
   localparam int BLOCK_BITS = 512;
-  localparam int CHUNKS = 4;
+  localparam int CHUNKS = 8;
+  // Copies of the one-hot slot select, each serving 32 bits of the block
+  localparam int SELECT_COPIES = 16;
   localparam int CHUNK_BITS = BLOCK_BITS / CHUNKS;
   localparam int TILES = 16;
   localparam int CRC_BITS = 31;
@@ -76,6 +80,13 @@ module ibc_hash (
   logic [4:0]           read_count_q;
   logic                 read_pending_q;
   logic                 read_issue;
+  logic                 rd_req_q;
+  logic [3:0]           rd_req_copy_q;
+  logic                 insert_active_next;
+  logic [4:0]           read_count_next;
+  logic                 read_pending_next;
+  logic                 buffer_full_next;
+  logic [1:0]           feed_slot_next;
   logic                 tile_capture;
   logic                 insert_accept;
 
@@ -84,6 +95,7 @@ module ibc_hash (
   logic [2:0][BLOCK_BITS-1:0] other_slots_q;
   logic                 buffer_full_q;
   logic [1:0]           feed_slot_q;
+  logic [SELECT_COPIES-1:0][3:0] feed_select_q;
   logic [3:0]           buffer_tile_q;
   logic                 lookup_q;
   logic [5:0]           lookup_id_q;
@@ -138,7 +150,49 @@ module ibc_hash (
   // never lands before the last block has left the buffer.
   assign read_issue = rd_req & rd_gnt;
   assign tile_capture = rd_data_valid & read_pending_q;
-  assign rd_req = insert_active_q & ~read_count_q[4] & ~read_pending_q & (~buffer_full_q | feed_slot_q[1]);
+
+  // Form the request from the next state, so that the window arbitrates on a
+  // register.
+  always_comb begin
+    insert_active_next = insert_active_q;
+    read_count_next = read_count_q;
+    read_pending_next = read_pending_q;
+    buffer_full_next = buffer_full_q;
+    if (insert_accept) begin
+      insert_active_next = 1'b1;
+      read_count_next = '0;
+    end else if (last_feed && buffer_tile_q == 4'(TILES - 1)) begin
+      insert_active_next = 1'b0;
+    end
+    if (read_issue) begin
+      read_count_next = read_count_q + 5'd1;
+      read_pending_next = 1'b1;
+    end else if (tile_capture) begin
+      read_pending_next = 1'b0;
+    end
+    if (tile_capture) begin
+      buffer_full_next = 1'b1;
+    end else if (last_feed) begin
+      buffer_full_next = 1'b0;
+    end
+    feed_slot_next = feed_slot_q + 2'(buffer_full_q);
+  end
+
+  always_ff @(posedge clk) begin
+    logic request;
+    request = insert_active_next & ~read_count_next[4] & ~read_pending_next & (~buffer_full_next | feed_slot_next[1]);
+    if (!rst_n) begin
+      rd_req_q <= 1'b0;
+      rd_req_copy_q <= '0;
+    end else begin
+      rd_req_q <= request;
+      rd_req_copy_q <= {4{request}};
+    end
+  end
+
+  // The copies steer the window's address choice, two banks each.
+  assign rd_req = rd_req_q;
+  assign rd_req_copy = rd_req_copy_q;
 
   // Place the tile in the window by Z order
   assign rd_rq = {sb_row_q[0], read_count_q[3], read_count_q[1], 2'b00};
@@ -153,19 +207,9 @@ module ibc_hash (
       read_count_q <= '0;
       read_pending_q <= 1'b0;
     end else begin
-      if (insert_accept) begin
-        insert_active_q <= 1'b1;
-        read_count_q <= '0;
-      end else if (last_feed && buffer_tile_q == 4'(TILES - 1)) begin
-        insert_active_q <= 1'b0;
-      end
-
-      if (read_issue) begin
-        read_count_q <= read_count_q + 5'd1;
-        read_pending_q <= 1'b1;
-      end else if (tile_capture) begin
-        read_pending_q <= 1'b0;
-      end
+      insert_active_q <= insert_active_next;
+      read_count_q <= read_count_next;
+      read_pending_q <= read_pending_next;
     end
   end
 
@@ -181,36 +225,32 @@ module ibc_hash (
     if (!rst_n) begin
       buffer_full_q <= 1'b0;
       feed_slot_q <= '0;
+      feed_select_q <= {SELECT_COPIES{4'b0001}};
       buffer_tile_q <= '0;
     end else begin
-      if (buffer_full_q) begin
-        feed_slot_q <= feed_slot_q + 2'd1;
-      end
-
+      feed_slot_q <= feed_slot_next;
+      feed_select_q <= {SELECT_COPIES{4'b0001 << feed_slot_next}};
+      buffer_full_q <= buffer_full_next;
       if (tile_capture) begin
-        buffer_full_q <= 1'b1;
         buffer_tile_q <= read_count_q[3:0] - 4'd1;
-      end else if (last_feed) begin
-        buffer_full_q <= 1'b0;
       end
     end
   end
 
-  // Gate the buffer clocks. The test enables are tied low here, because the
-  // unit has no scan enable port, and scan insertion must connect them.
+  // Gate the buffer clocks
   assign first_slot_load = tile_capture | lookup_accept;
 
   ibc_clock_gate u_first_slot_gate (
     .clk         (clk),
     .enable      (first_slot_load),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gclk        (first_slot_clock)
   );
 
   ibc_clock_gate u_other_slots_gate (
     .clk         (clk),
     .enable      (tile_capture),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gclk        (other_slots_clock)
   );
 
@@ -245,12 +285,12 @@ module ibc_hash (
   assign stage0_valid = buffer_full_q | lookup_q;
 
   always_comb begin
-    case (feed_slot_q)
-      2'd0: stage0_block = first_slot_q;
-      2'd1: stage0_block = other_slots_q[0];
-      2'd2: stage0_block = other_slots_q[1];
-      default: stage0_block = other_slots_q[2];
-    endcase
+    for (int b = 0; b < BLOCK_BITS; b++) begin
+      logic [3:0] select;
+      select = feed_select_q[b / (BLOCK_BITS / SELECT_COPIES)];
+      stage0_block[b] = (select[0] & first_slot_q[b]) | (select[1] & other_slots_q[0][b])
+                      | (select[2] & other_slots_q[1][b]) | (select[3] & other_slots_q[2][b]);
+    end
   end
 
   always_comb begin
@@ -261,7 +301,7 @@ module ibc_hash (
     end
   end
 
-  // Hash each quarter of the block
+  // Hash each eighth of the block
   always_comb begin
     for (int k = 0; k < CHUNKS; k++) begin
       for (int b = 0; b < CRC_BITS; b++) begin
@@ -276,7 +316,7 @@ module ibc_hash (
     stage1_insert_q <= buffer_full_q;
   end
 
-  // Combine the quarters
+  // Combine the eighths
   always_comb begin
     crc_d = CRC_OFFSET;
     for (int k = 0; k < CHUNKS; k++) begin

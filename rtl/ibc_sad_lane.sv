@@ -1,18 +1,16 @@
 // SAD lane
 
-module ibc_sad_lane #(
-  parameter int LANE = 0
-) (
+module ibc_sad_lane (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_main,
   input  logic [1:0]   in_sub,
-  input  logic [15:0]  in_group,
-  input  logic [15:0]  in_dy,
-  input  logic [31:0]  in_predictor,
-  input  logic [31:0]  in_predictor16,
+  input  logic [6:0]   in_distance_x8,
+  input  logic [6:0]   in_distance_y8,
+  input  logic [6:0]   in_distance_x16,
+  input  logic [6:0]   in_distance_y16,
   input  logic [7:0]   lambda,
   input  logic [511:0] reference,
   input  logic [511:0] source,
@@ -31,18 +29,21 @@ module ibc_sad_lane #(
   logic               main7_q;
   logic [1:0]         sub5_q;
   logic [1:0]         sub6_q;
-  logic [1:0]         sub7_q;
+  // Copies of the first-read flag, each selecting nine bits or fewer
+  logic [3:0]         first7_q;
 
   // Datapath
-  logic [15:0]        dx;
   logic [63:0][7:0]   difference;
-  logic [3:0][6:0]    distance;
   logic [63:0][7:0]   difference_q;
-  logic [3:0][6:0]    distance_q;
   logic [7:0][10:0]   row_sum;
   logic [7:0][10:0]   row_sum_q;
+  logic [7:0]         lambda_q;
   logic [7:0]         rate8_q;
   logic [7:0]         rate16_q;
+  logic [11:0]        low8_q;
+  logic [11:0]        high8_q;
+  logic [11:0]        low16_q;
+  logic [11:0]        high16_q;
   logic [13:0]        sad8_sum;
   logic [13:0]        sad8_q;
   logic [15:0]        product8_q;
@@ -54,21 +55,34 @@ module ibc_sad_lane #(
   logic               clk8;
   logic               clk16;
 
-  // Clip one rate component
-  function automatic logic [6:0] clipped_distance(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] forward;
-    logic [16:0] backward;
-    logic [16:0] magnitude;
-    forward = {a[15], a} - {b[15], b};
-    backward = {b[15], b} - {a[15], a};
-    magnitude = forward[16] ? backward : forward;
-    return (magnitude[16:7] != 10'd0) ? 7'd127 : magnitude[6:0];
+  // Add two words by a prefix tree
+  // Written out so that the carry takes five levels. Synthesis builds a plain
+  // sum as a ripple wherever its estimate shows time, which the timing of the
+  // unbuffered netlist does not show.
+  function automatic logic [17:0] add_tree(input logic [17:0] a, input logic [17:0] b, input logic carry);
+    logic [17:0] generated;
+    logic [17:0] propagated;
+    logic [17:0] group_generated;
+    logic [17:0] group_propagated;
+    generated = a & b;
+    propagated = a ^ b;
+    group_generated = generated;
+    group_propagated = propagated;
+    group_generated[0] = generated[0] | (propagated[0] & carry);
+    for (int k = 0; k < 5; k++) begin
+      for (int i = 0; i < 18; i++) begin
+        if (((i >> k) & 1) == 1) begin
+          int j;
+          j = ((i >> (k + 1)) << (k + 1)) + (1 << k) - 1;
+          group_generated[i] = group_generated[i] | (group_propagated[i] & group_generated[j]);
+          group_propagated[i] = group_propagated[i] & group_propagated[j];
+        end
+      end
+    end
+    return propagated ^ {group_generated[16:0], carry};
   endfunction
 
-  // Groups start at a multiple of four, so the lane only sets the low bits.
-  assign dx = {in_group[15:2], 2'(LANE)};
-
-  // Take differences and distances
+  // Take differences
   always_comb begin
     for (int k = 0; k < 64; k++) begin
       logic [7:0] a;
@@ -77,10 +91,6 @@ module ibc_sad_lane #(
       b = source[8 * k +: 8];
       difference[k] = (a > b) ? a - b : b - a;
     end
-    distance[0] = clipped_distance(dx, in_predictor[15:0]);
-    distance[1] = clipped_distance(in_dy, in_predictor[31:16]);
-    distance[2] = clipped_distance(dx, in_predictor16[15:0]);
-    distance[3] = clipped_distance(in_dy, in_predictor16[31:16]);
   end
 
   always_ff @(posedge clk) begin
@@ -93,7 +103,7 @@ module ibc_sad_lane #(
       main7_q <= 1'b0;
       sub5_q <= 2'd0;
       sub6_q <= 2'd0;
-      sub7_q <= 2'd0;
+      first7_q <= '0;
     end else begin
       valid5_q <= in_valid;
       valid6_q <= valid5_q;
@@ -103,8 +113,14 @@ module ibc_sad_lane #(
       main7_q <= main6_q;
       sub5_q <= in_valid ? in_sub : 2'd0;
       sub6_q <= sub5_q;
-      sub7_q <= sub6_q;
+      first7_q <= {4{sub6_q == 2'd0}};
     end
+  end
+
+  // Hold the rate weight
+  // The configuration changes only while the lanes are empty.
+  always_ff @(posedge clk) begin
+    lambda_q <= lambda;
   end
 
   ibc_clock_gate u_gate5 (
@@ -116,10 +132,11 @@ module ibc_sad_lane #(
 
   always_ff @(posedge clk5) begin
     difference_q <= difference;
-    distance_q <= distance;
+    rate8_q <= 8'(in_distance_x8) + 8'(in_distance_y8);
+    rate16_q <= 8'(in_distance_x16) + 8'(in_distance_y16);
   end
 
-  // Sum rows and rate terms
+  // Sum rows, weigh the rate halves
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       row_sum[i] = 11'd0;
@@ -138,11 +155,13 @@ module ibc_sad_lane #(
 
   always_ff @(posedge clk6) begin
     row_sum_q <= row_sum;
-    rate8_q <= 8'(distance_q[0]) + 8'(distance_q[1]);
-    rate16_q <= 8'(distance_q[2]) + 8'(distance_q[3]);
+    low8_q <= 12'(lambda_q) * 12'(rate8_q[3:0]);
+    high8_q <= 12'(lambda_q) * 12'(rate8_q[7:4]);
+    low16_q <= 12'(lambda_q) * 12'(rate16_q[3:0]);
+    high16_q <= 12'(lambda_q) * 12'(rate16_q[7:4]);
   end
 
-  // Sum the rows, weigh the rates
+  // Sum the rows, join the rate halves
   always_comb begin
     sad8_sum = 14'd0;
     for (int i = 0; i < 8; i++) begin
@@ -159,8 +178,8 @@ module ibc_sad_lane #(
 
   always_ff @(posedge clk7) begin
     sad8_q <= sad8_sum;
-    product8_q <= lambda * rate8_q;
-    product16_q <= lambda * rate16_q;
+    product8_q <= {high8_q, 4'd0} + 16'(low8_q);
+    product16_q <= {high16_q, 4'd0} + 16'(low16_q);
   end
 
   // Add the 8x8 rate term
@@ -172,8 +191,10 @@ module ibc_sad_lane #(
   );
 
   always_ff @(posedge clk8) begin
+    logic [17:0] sum8;
+    sum8 = add_tree(18'(sad8_q), 18'(product8_q), 1'b0);
     sad8 <= sad8_q;
-    cost8 <= 17'(sad8_q) + 17'(product8_q);
+    cost8 <= sum8[16:0];
   end
 
   // Accumulate the 16x16 sums
@@ -185,13 +206,13 @@ module ibc_sad_lane #(
   );
 
   always_ff @(posedge clk16) begin
-    if (sub7_q == 2'd0) begin
-      sad16 <= 16'(sad8_q);
-      cost16 <= 17'(sad8_q) + 17'(product16_q);
-    end else begin
-      sad16 <= sad16 + 16'(sad8_q);
-      cost16 <= cost16 + 17'(sad8_q);
-    end
+    logic [17:0] sad_sum;
+    logic [17:0] cost_sum;
+    sad_sum = add_tree({first7_q[1] ? 9'd0 : 9'(sad16[15:8]), first7_q[0] ? 8'd0 : sad16[7:0]}, 18'(sad8_q), 1'b0);
+    cost_sum = add_tree({first7_q[3] ? 9'(product16_q[15:8]) : cost16[16:8], first7_q[2] ? product16_q[7:0] : cost16[7:0]},
+                        18'(sad8_q), 1'b0);
+    sad16 <= sad_sum[15:0];
+    cost16 <= cost_sum[16:0];
   end
 
 endmodule

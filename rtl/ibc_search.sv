@@ -34,6 +34,7 @@ module ibc_search #(
 
   // Resets
   logic                         core_rst_n;
+  logic                         core_port_rst_n;
   logic                         ring_sync_rst_n;
 
   // Handshake outputs before the reset gate
@@ -63,6 +64,7 @@ module ibc_search #(
   logic [5:0]                   ins_sb_row;
   logic [5:0]                   ins_sb_col;
   logic                         hash_req;
+  logic [3:0]                   hash_req_copy;
   logic                         hash_gnt;
   logic [4:0]                   hash_rq;
   logic [5:0]                   hash_cg;
@@ -81,6 +83,7 @@ module ibc_search #(
   // Window
   logic                         search_req;
   logic                         search_pv;
+  logic [3:0]                   search_pv_copy;
   logic [4:0]                   search_rq;
   logic [5:0]                   search_cg;
   logic                         search_gnt;
@@ -102,12 +105,13 @@ module ibc_search #(
   logic                         load_done;
   logic [2:0]                   lookup_select;
   logic [511:0]                 lookup_source;
+  logic                         source_load;
   logic [2:0]                   source_select;
   logic [511:0]                 lane_source;
 
   // Read pipeline
-  logic signed [17:0]           check_x;
-  logic signed [17:0]           check_y;
+  logic [15:0]                  check_dx;
+  logic [15:0]                  check_dy;
   logic [11:0]                  check_block_x;
   logic [11:0]                  check_block_y;
   logic [5:0]                   check_row;
@@ -119,10 +123,8 @@ module ibc_search #(
   logic                         lane_valid;
   logic                         lane_main;
   logic [1:0]                   lane_sub;
-  logic [15:0]                  lane_group;
-  logic [15:0]                  lane_dy;
-  logic [31:0]                  lane_predictor;
-  logic [31:0]                  lane_predictor16;
+  logic [3:0][1:0][6:0]         lane_distance_x;
+  logic [1:0][6:0]              lane_distance_y;
   logic [LANES-1:0][16:0]       cost8;
   logic [LANES-1:0][13:0]       sad8;
   logic [LANES-1:0][16:0]       cost16;
@@ -144,24 +146,26 @@ module ibc_search #(
   assign scan_out = 8'd0;
 
   // The synchronous resets act one edge after the synchronized reset falls, so
-  // gate the handshake outputs with it to hold them low from the domain's
-  // first reset edge.
-  assign rec_ready = rec_ready_core & core_rst_n;
-  assign src_ready = src_ready_core & core_rst_n;
-  assign pv_ready = pv_ready_core & core_rst_n;
-  assign res_valid = res_valid_core & core_rst_n;
+  // gate the handshake outputs with a copy of it to hold them low from the
+  // domain's first reset edge.
+  assign rec_ready = rec_ready_core & core_port_rst_n;
+  assign src_ready = src_ready_core & core_port_rst_n;
+  assign pv_ready = pv_ready_core & core_port_rst_n;
+  assign res_valid = res_valid_core & core_port_rst_n;
 
   // Synchronize resets
   ibc_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .rst_n_out  (core_rst_n),
+    .rst_n_copy (core_port_rst_n)
   );
 
   ibc_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .rst_n_out (ring_sync_rst_n)
+    .clk        (ring_clk),
+    .rst_n_in   (ring_rst_n),
+    .rst_n_out  (ring_sync_rst_n),
+    .rst_n_copy ()
   );
 
   // Configuration and hash
@@ -191,6 +195,7 @@ module ibc_search #(
   ibc_hash u_hash (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .clear         (tile_start),
     .clear_busy    (hash_clear_busy),
     .ins_valid     (ins_valid),
@@ -198,6 +203,7 @@ module ibc_search #(
     .ins_sb_row    (ins_sb_row),
     .ins_sb_col    (ins_sb_col),
     .rd_req        (hash_req),
+    .rd_req_copy   (hash_req_copy),
     .rd_gnt        (hash_gnt),
     .rd_rq         (hash_rq),
     .rd_cg         (hash_cg),
@@ -243,6 +249,7 @@ module ibc_search #(
     .scan_en         (scan_en),
     .search_req      (search_req),
     .search_pv       (search_pv),
+    .search_pv_copy  (search_pv_copy),
     .search_rq       (search_rq),
     .search_cg       (search_cg),
     .search_gnt      (search_gnt),
@@ -252,6 +259,7 @@ module ibc_search #(
     .write_data      (write_data),
     .write_gnt       (write_gnt),
     .hash_req        (hash_req),
+    .hash_req_copy   (hash_req_copy),
     .hash_rq         (hash_rq),
     .hash_cg         (hash_cg),
     .hash_gnt        (hash_gnt),
@@ -271,6 +279,7 @@ module ibc_search #(
     .load             (load),
     .load_block       (load_block),
     .load_done        (load_done),
+    .lane_load        (source_load),
     .lane_select      (source_select),
     .lane_source      (lane_source),
     .lookup_select    (lookup_select),
@@ -281,6 +290,7 @@ module ibc_search #(
   ibc_candgen u_candgen (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .pending_due         (pending_due),
     .cfg_cols8           (cfg_cols8),
     .cfg_rows8           (cfg_rows8),
@@ -316,25 +326,27 @@ module ibc_search #(
     .hit_row             (hit_row),
     .search_req          (search_req),
     .search_pv           (search_pv),
+    .search_pv_copy      (search_pv_copy),
     .search_rq           (search_rq),
     .search_cg           (search_cg),
     .search_gnt          (search_gnt),
-    .check_x             (check_x),
-    .check_y             (check_y),
+    .write_req           (write_req),
+    .hash_req            (hash_req),
+    .check_dx            (check_dx),
+    .check_dy            (check_dy),
     .check_block_x       (check_block_x),
     .check_block_y       (check_block_y),
     .check_row           (check_row),
     .check_column        (check_column),
-    .align_enable        (align_enable),
     .align_row_offset    (align_row_offset),
     .align_column_offset (align_column_offset),
+    .align_enable        (align_enable),
     .lane_valid          (lane_valid),
     .lane_main           (lane_main),
     .lane_sub            (lane_sub),
-    .lane_group          (lane_group),
-    .lane_dy             (lane_dy),
-    .lane_predictor      (lane_predictor),
-    .lane_predictor16    (lane_predictor16),
+    .lane_distance_x     (lane_distance_x),
+    .lane_distance_y     (lane_distance_y),
+    .source_load         (source_load),
     .source_select       (source_select),
     .result_valid        (result_valid),
     .result_pv_read      (result_pv_read),
@@ -354,8 +366,8 @@ module ibc_search #(
     .LANES (LANES)
   ) u_validity (
     .clk          (clk),
-    .in_x         (check_x),
-    .in_y         (check_y),
+    .in_dx        (check_dx),
+    .in_dy        (check_dy),
     .in_block_x   (check_block_x),
     .in_block_y   (check_block_y),
     .in_row       (check_row),
@@ -386,26 +398,24 @@ module ibc_search #(
       assign reference[64 * i +: 64] = strip[8 * (STRIP_COLUMNS * i + l) +: 64];
     end
 
-    ibc_sad_lane #(
-      .LANE (l)
-    ) u_lane (
-      .clk            (clk),
-      .rst_n          (core_rst_n),
-      .scan_en        (scan_en),
-      .in_valid       (lane_valid),
-      .in_main        (lane_main),
-      .in_sub         (lane_sub),
-      .in_group       (lane_group),
-      .in_dy          (lane_dy),
-      .in_predictor   (lane_predictor),
-      .in_predictor16 (lane_predictor16),
-      .lambda         (cfg_lambda),
-      .reference      (reference),
-      .source         (lane_source),
-      .cost8          (cost8[l]),
-      .sad8           (sad8[l]),
-      .cost16         (cost16[l]),
-      .sad16          (sad16[l])
+    ibc_sad_lane u_lane (
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
+      .in_valid        (lane_valid),
+      .in_main         (lane_main),
+      .in_sub          (lane_sub),
+      .in_distance_x8  (lane_distance_x[l][0]),
+      .in_distance_y8  (lane_distance_y[0]),
+      .in_distance_x16 (lane_distance_x[l][1]),
+      .in_distance_y16 (lane_distance_y[1]),
+      .lambda          (cfg_lambda),
+      .reference       (reference),
+      .source          (lane_source),
+      .cost8           (cost8[l]),
+      .sad8            (sad8[l]),
+      .cost16          (cost16[l]),
+      .sad16           (sad16[l])
     );
   end
 

@@ -12,6 +12,7 @@ module ibc_source_buffer (
   input  logic         load,
   input  logic [5:0]   load_block,
   output logic         load_done,
+  input  logic         lane_load,
   input  logic [2:0]   lane_select,
   output logic [511:0] lane_source,
   input  logic [2:0]   lookup_select,
@@ -61,6 +62,10 @@ module ibc_source_buffer (
   logic [15:0][255:0] store_word;
   logic [15:0]        store_enable;
   logic [15:0]        store_clk;
+
+  // Lanes' source block
+  logic               lane_bypass;
+  logic               lane_clk;
 
   assign accept = src_valid & src_ready;
   assign load_now = load | load_second_q;
@@ -214,7 +219,22 @@ module ibc_source_buffer (
     assign store_word[w] = word_q;
   end
 
-  assign lane_source = {store_word[2 * lane_select + 1], store_word[2 * lane_select]};
+  // Register the lanes' source block
+  // The second word of a PV load reaches the store at the same edge, so it is
+  // taken from the macro output instead.
+  assign lane_bypass = sampled_word_q[1] & (sampled_target_q == lane_select);
+
+  ibc_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_load),
+    .test_enable (scan_en),
+    .gclk        (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_source <= {lane_bypass ? sram_rdata : store_word[2 * lane_select + 1], store_word[2 * lane_select]};
+  end
+
   assign lookup_source = {store_word[2 * lookup_select + 1], store_word[2 * lookup_select]};
 
 endmodule

@@ -6,6 +6,7 @@ module ibc_window (
   input  logic          scan_en,
   input  logic          search_req,
   input  logic          search_pv,
+  input  logic [3:0]    search_pv_copy,
   input  logic [4:0]    search_rq,
   input  logic [5:0]    search_cg,
   output logic          search_gnt,
@@ -15,6 +16,7 @@ module ibc_window (
   input  logic [255:0]  write_data,
   output logic          write_gnt,
   input  logic          hash_req,
+  input  logic [3:0]    hash_req_copy,
   input  logic [4:0]    hash_rq,
   input  logic [5:0]    hash_cg,
   output logic          hash_gnt,
@@ -27,8 +29,6 @@ module ibc_window (
   logic                     pv_gnt;
   logic                     main_gnt;
   logic                     read_gnt;
-  logic [4:0]               read_rq;
-  logic [5:0]               read_cg;
   logic [2:0]               write_bank;
   logic [7:0]               write_addr;
   logic [BANKS-1:0][7:0]    read_addr;
@@ -45,28 +45,35 @@ module ibc_window (
   logic                     read_clk;
 
   // Grant in priority order
-  assign pv_gnt = search_req & search_pv;
-  assign write_gnt = write_req & ~pv_gnt;
-  assign hash_gnt = hash_req & ~pv_gnt & ~write_req;
+  // A PV read always comes with its request, so the writes and the hash reads
+  // wait on registers alone.
+  assign pv_gnt = search_pv;
+  assign write_gnt = write_req & ~search_pv;
+  assign hash_gnt = hash_req & ~search_pv & ~write_req;
   assign main_gnt = search_req & ~search_pv & ~write_req & ~hash_req;
   assign search_gnt = pv_gnt | main_gnt;
   assign read_gnt = search_gnt | hash_gnt;
-
-  assign read_rq = hash_gnt ? hash_rq : search_rq;
-  assign read_cg = hash_gnt ? hash_cg : search_cg;
 
   // Place the write
   assign write_bank = {write_cg[0], write_rq[1:0]};
   assign write_addr = {write_rq[4:2], write_cg[5:1]};
 
   // Address each bank's word
+  // Both readers' addresses are formed side by side and picked at the end by
+  // copies of the requests, two banks to each copy. A bank that is written or
+  // idle ignores this address, so the pick needs no other term of the grant.
+  function automatic logic [7:0] bank_address(input int b, input logic [4:0] rq, input logic [5:0] cg);
+    logic [2:0] quad_high;
+    logic [4:0] group_high;
+    quad_high = rq[4:2] + 3'(b % 4 < int'(rq[1:0]));
+    group_high = cg[5:1] + 5'(b / 4 < int'(cg[0]));
+    return {quad_high, group_high};
+  endfunction
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [2:0] quad_high;
-      logic [4:0] group_high;
-      quad_high = read_rq[4:2] + 3'(b % 4 < int'(read_rq[1:0]));
-      group_high = read_cg[5:1] + 5'(b / 4 < int'(read_cg[0]));
-      read_addr[b] = {quad_high, group_high};
+      read_addr[b] = (hash_req_copy[b / 2] & ~search_pv_copy[b / 2]) ? bank_address(b, hash_rq, hash_cg)
+                                                                     : bank_address(b, search_rq, search_cg);
     end
   end
 
@@ -83,13 +90,12 @@ module ibc_window (
     end
   end
 
+  // Load an address at every edge
+  // A bank without an access ignores its address, so no grant needs to reach
+  // the address registers but the write to the bank's own word.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (read_gnt) begin
-        bank_addr_q[b] <= read_addr[b];
-      end else if (write_gnt && write_bank == 3'(b)) begin
-        bank_addr_q[b] <= write_addr;
-      end
+      bank_addr_q[b] <= (write_gnt && write_bank == 3'(b)) ? write_addr : read_addr[b];
     end
   end
 

@@ -21,18 +21,22 @@ module ibc_window_writer (
   input  logic         write_gnt
 );
 
-  logic                accept;
-  logic                pop;
+  // Accepted beat, counted at the next edge
+  logic                taken_q;
+  logic                first_q;
   logic                ready_next;
   logic                first_allowed;
-  logic [6:0]          head_width;
-  logic [6:0]          head_height;
+  logic                pop;
 
-  // Tile geometry queue
+  // Tile geometry queue, in superblocks
   logic [1:0]          queue_count_q;
-  logic [1:0][9:0]     queue_cols8_q;
-  logic [1:0][9:0]     queue_rows8_q;
+  logic                queue_head_q;
+  logic [1:0][6:0]     queue_width_q;
+  logic [1:0][6:0]     queue_height_q;
   logic                active_q;
+  logic [1:0]          queue_count;
+  logic                queue_head;
+  logic                active;
 
   // Position of the next beat
   logic [6:0]          beat_q;
@@ -40,68 +44,121 @@ module ibc_window_writer (
   logic [5:0]          row_q;
   logic                expect_first_q;
   logic [4:0]          credit_q;
+  logic                beat_last;
+  logic                column_last;
+  logic                row_last;
+  logic [6:0]          next_beat;
+  logic [5:0]          next_column;
+  logic [5:0]          next_row;
+  logic                next_expect_first;
+  logic [6:0]          beat;
+  logic [4:0]          credit;
+  logic                expect_first;
 
   // Beat waiting for its write
   logic                full_q;
+  logic                write_req_q;
+  logic                queue_free_q;
+  logic [4:0]          write_rq_q;
+  logic [5:0]          write_cg_q;
   logic                last_beat_q;
+  logic                last_beat;
   logic [11:0]         count_q;
+  logic                count_carry_q;
+  logic [11:0]         count;
+  logic [11:0]         count_next;
+  logic                carry_next;
+  logic [11:0]         written_q;
   logic                data_clk;
 
-  assign accept = rec_valid & rec_ready;
-  assign pop = accept & rec_first & active_q;
-
-  assign head_width = 7'((11'(queue_cols8_q[0]) + 11'd7) >> 3);
-  assign head_height = 7'((11'(queue_rows8_q[0]) + 11'd7) >> 3);
-
-  // Wait for the tile start
-  assign first_allowed = active_q ? (queue_count_q == 2'd2) : (queue_count_q != 2'd0);
-
-  assign ready_next = ~accept & (~full_q | write_gnt) & ((beat_q != 7'd0) | (credit_q != 5'd0))
-                    & (~expect_first_q | first_allowed);
-
+  // Take the beat
+  // rec_valid and rec_first arrive late in the cycle, so they only reach the
+  // ready and the beat registers here. The rest of the state counts the beat
+  // at the next edge, and until then its readers below see it through taken_q.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_ready <= 1'b0;
+      taken_q <= 1'b0;
+      write_req_q <= 1'b0;
     end else begin
-      rec_ready <= ready_next;
+      rec_ready <= ~(rec_valid & rec_ready) & ready_next;
+      taken_q <= rec_valid & rec_ready;
+      write_req_q <= (rec_valid & rec_ready) | ((full_q | taken_q) & ~write_gnt);
     end
   end
 
+  always_ff @(posedge clk) begin
+    first_q <= rec_first;
+  end
+
+  // The buffer is free at every edge at which rec_ready is high, so the data
+  // register loads then, whether a beat comes or not.
+  ibc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (rec_ready),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    write_data <= rec_data;
+  end
+
+  // See the state with the taken beat counted
+  assign pop = taken_q & first_q & active_q;
+  assign queue_count = queue_count_q - 2'(pop);
+  assign queue_head = queue_head_q ^ pop;
+  assign active = active_q | (taken_q & first_q);
+
+  assign beat_last = beat_q == 7'd127;
+  assign column_last = 7'(column_q) + 7'd1 == queue_width_q[queue_head_q];
+  assign row_last = 7'(row_q) + 7'd1 == queue_height_q[queue_head_q];
+  assign next_beat = beat_q + 7'd1;
+  assign next_column = (beat_last && column_last) ? 6'd0 : (beat_last ? column_q + 6'd1 : column_q);
+  assign next_row = (beat_last && column_last) ? (row_last ? 6'd0 : row_q + 6'd1) : row_q;
+  assign next_expect_first = beat_last & column_last & row_last;
+
+  assign beat = taken_q ? next_beat : beat_q;
+  assign expect_first = taken_q ? next_expect_first : expect_first_q;
+  assign credit = credit_q - 5'(taken_q && beat_q == 7'd0);
+  assign last_beat = taken_q ? beat_last : last_beat_q;
+  assign count = (taken_q && first_q) ? 12'd0 : count_q;
+
+  // Wait for the tile start
+  assign first_allowed = active ? (queue_count == 2'd2) : (queue_count != 2'd0);
+
+  assign ready_next = (~(full_q | taken_q) | write_gnt) & ((beat != 7'd0) | (credit != 5'd0))
+                    & (~expect_first | first_allowed);
+
   // Push and pop the queue
+  // A tile starts only with a free entry, and a pop comes only with both entries
+  // full, so a push goes to the entry behind the head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count_q <= 2'd0;
+      queue_head_q <= 1'b0;
       active_q <= 1'b0;
+      queue_free_q <= 1'b1;
     end else begin
-      queue_count_q <= queue_count_q + 2'(tile_start) - 2'(pop);
-      if (accept && rec_first) begin
-        active_q <= 1'b1;
-      end
+      queue_count_q <= queue_count + 2'(tile_start);
+      queue_head_q <= queue_head;
+      active_q <= active;
+      queue_free_q <= queue_count + 2'(tile_start) != 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_cols8_q <= '0;
-      queue_rows8_q <= '0;
-    end else begin
-      if (pop) begin
-        queue_cols8_q[0] <= queue_cols8_q[1];
-        queue_rows8_q[0] <= queue_rows8_q[1];
-      end
-      if (tile_start) begin
-        if (queue_count_q == 2'd0 || (queue_count_q == 2'd1 && pop)) begin
-          queue_cols8_q[0] <= tile_cols8;
-          queue_rows8_q[0] <= tile_rows8;
-        end else begin
-          queue_cols8_q[1] <= tile_cols8;
-          queue_rows8_q[1] <= tile_rows8;
-        end
-      end
+      queue_width_q <= '0;
+      queue_height_q <= '0;
+    end else if (tile_start) begin
+      queue_width_q[queue_head ^ queue_count[0]] <= 7'((11'(tile_cols8) + 11'd7) >> 3);
+      queue_height_q[queue_head ^ queue_count[0]] <= 7'((11'(tile_rows8) + 11'd7) >> 3);
     end
   end
 
-  assign queue_free = queue_count_q != 2'd2;
+  // A pop of the taken beat frees an entry before the registered figure shows it.
+  assign queue_free = queue_free_q | pop;
 
   // Advance position and credit
   always_ff @(posedge clk) begin
@@ -112,23 +169,12 @@ module ibc_window_writer (
       expect_first_q <= 1'b1;
       credit_q <= 5'd1;
     end else begin
-      credit_q <= credit_q + 5'(reads_done) - 5'(accept && beat_q == 7'd0);
-      if (accept) begin
-        expect_first_q <= 1'b0;
-        beat_q <= beat_q + 7'd1;
-        if (beat_q == 7'd127) begin
-          if (7'(column_q) + 7'd1 == head_width) begin
-            column_q <= 6'd0;
-            if (7'(row_q) + 7'd1 == head_height) begin
-              row_q <= 6'd0;
-              expect_first_q <= 1'b1;
-            end else begin
-              row_q <= row_q + 6'd1;
-            end
-          end else begin
-            column_q <= column_q + 6'd1;
-          end
-        end
+      credit_q <= credit + 5'(reads_done);
+      if (taken_q) begin
+        beat_q <= next_beat;
+        column_q <= next_column;
+        row_q <= next_row;
+        expect_first_q <= next_expect_first;
       end
     end
   end
@@ -137,47 +183,55 @@ module ibc_window_writer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full_q <= 1'b0;
-    end else if (accept) begin
-      full_q <= 1'b1;
-    end else if (write_gnt) begin
-      full_q <= 1'b0;
+    end else begin
+      full_q <= (full_q | taken_q) & ~write_gnt;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      write_rq <= {row_q[0], beat_q[6:3]};
-      write_cg <= {column_q[2:0], beat_q[2:0]};
-      last_beat_q <= beat_q == 7'd127;
+    if (taken_q) begin
+      write_rq_q <= {row_q[0], beat_q[6:3]};
+      write_cg_q <= {column_q[2:0], beat_q[2:0]};
+      last_beat_q <= beat_last;
     end
   end
 
-  ibc_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gclk        (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    write_data <= rec_data;
-  end
-
-  assign write_req = full_q;
+  assign write_req = write_req_q;
+  assign write_rq = taken_q ? {row_q[0], beat_q[6:3]} : write_rq_q;
+  assign write_cg = taken_q ? {column_q[2:0], beat_q[2:0]} : write_cg_q;
 
   // Count written superblocks
+  // The carry into the upper half lands one edge late, so a reader may see
+  // the count one short for a cycle. The count only opens superblocks, which
+  // then wait a cycle more.
+  always_comb begin
+    logic [6:0] low;
+    low = {1'b0, count[5:0]} + 7'(write_gnt && last_beat);
+    carry_next = low[6];
+    count_next = {count[11:6] + 6'(count_carry_q && !(taken_q && first_q)), low[5:0]};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= 12'd0;
-    end else if (accept && rec_first) begin
-      count_q <= 12'd0;
-    end else if (write_gnt && last_beat_q) begin
-      count_q <= count_q + 12'd1;
+      count_carry_q <= 1'b0;
+    end else begin
+      count_q <= count_next;
+      count_carry_q <= carry_next;
     end
   end
 
   // Report the count only while the search is on the writer's tile. The writer
-  // may still be finishing the tile before.
-  assign written_count = (active_q && queue_count_q == 2'd1) ? count_q : 12'd0;
+  // may still be finishing the tile before. The report is registered from the
+  // state it counts, and a taken first beat clears it at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_q <= 12'd0;
+    end else begin
+      written_q <= (active && queue_count + 2'(tile_start) == 2'd1) ? count_next : 12'd0;
+    end
+  end
+
+  assign written_count = (taken_q && first_q) ? 12'd0 : written_q;
 
 endmodule
