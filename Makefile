@@ -54,11 +54,11 @@ ci: ci-signoff ci-synth ci-place ci-equiv ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 ci-signoff:
-	@echo "ci: sign-off of lock, design and bench"
+	@echo "ci: sign-off of lock, design, bench, coverage and mutants"
 	@mkdir -p build
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci 2>&1 | tee build/signoff_ci.log
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci 2>&1 | tee build/signoff_ci.log
 	@tail -n 1 build/signoff_ci.log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) ' \
-	    || { echo "ci: sign-off of lock, design and bench did not end PARTIAL or OPEN"; exit 1; }
+	    || { echo "ci: sign-off of lock, design, bench, coverage and mutants did not end PARTIAL or OPEN"; exit 1; }
 
 ci-synth: ci-signoff
 	@echo "ci: synthesis"

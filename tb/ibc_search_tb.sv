@@ -323,6 +323,103 @@ class stimulus;
       end
     return t;
   endfunction
+
+  // Give every block random valid PVs where it has any
+  function void fill_valid_pvs(tile_model t);
+    for (int n = 0; n < t.superblocks(); n++)
+      for (int b = 0; b < BLOCKS; b++)
+        for (int p = 0; p < 2; p++) begin
+          int dx, dy;
+          void'(random_valid(t, n, b, dx, dy));
+          set_pv(t, n, b, p, dx, dy);
+        end
+  endfunction
+
+  // Flat content at lambda 0, where every valid candidate costs 0 and only the
+  // order by dy and then dx decides. Row 0 of each pattern lies one row above
+  // every PV, so its four groups tie for each 16x16 block of row 1.
+  function tile_model directed_flat_tile();
+    tile_model t = new(make_config(32, 16, 0, 4, 2, 16, 0));
+
+    // Flatten both images
+    foreach (t.rec[i]) t.rec[i] = 100;
+    foreach (t.src[i]) t.src[i] = 100;
+
+    // Place the PVs at or below the predictor's row
+    for (int n = 0; n < t.superblocks(); n++)
+      for (int j = 0; j < 16; j++) begin
+        int c = n % t.width;
+        int x_high = (64 * c - 32 > 12) ? 64 * c - 32 : 12;
+        int pdx = pick(12, x_high) - t.block_x(n, 4 * j);
+        int pdy = pick(8, 40) - t.block_y(n, 4 * j);
+        set_pv(t, n, 4 * j, 0, pdx, pdy);
+        set_pv(t, n, 4 * j, 1, pdx + 4 * pick(-2, 2) + pick(0, 3), pdy + pick(0, 3));
+        for (int i = 1; i < 4; i++)
+          for (int p = 0; p < 2; p++)
+            set_pv(t, n, 4 * j + i, p, pdx + 4 * pick(-2, 2) + pick(0, 3), pdy + pick(0, 3));
+      end
+    return t;
+  endfunction
+
+  // A ramp of one level a column under a flat source block lowers SAD8 by 64
+  // for each column that the rate term adds, so at lambda 64 the PV groups of
+  // block (272, 64) at dx -256 and then -260 cost the same with different SADs.
+  // The two dx values differ first in bits 9:8.
+  function tile_model directed_tie_tile();
+    tile_model t = new(make_config(40, 16, 64, 0, 0, 8, 0));
+    int n = 9;
+    fill_noise(t);
+    fill_valid_pvs(t);
+
+    // Ramp superblock 0 and flatten the source block
+    for (int y = 0; y < 64; y++)
+      for (int x = 0; x < 64; x++) t.rec[y * t.stride + x] = 60 + x;
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < 8; j++) t.src[(64 + i) * t.stride + 272 + j] = 250;
+
+    // Set the PVs of 16x16 block 1
+    // The predictor lies below the block, where no reference is valid, so that
+    // its own group cannot take the tie.
+    set_pv(t, n, 4, 0, -280, 64);
+    set_pv(t, n, 4, 1, -256, -64);
+    set_pv(t, n, 5, 0, -260, -64);
+    set_pv(t, n, 5, 1, -280, 64);
+    for (int b = 6; b < 8; b++)
+      for (int p = 0; p < 2; p++) set_pv(t, n, b, p, -280, 64);
+    return t;
+  endfunction
+
+  // Copy an 8x8 block of the reconstruction into the source
+  function void copy_block(tile_model t, int x, int y, int from_x, int from_y, bit flip);
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < 8; j++)
+        t.src[(y + i) * t.stride + x + j] = t.rec[(from_y + i) * t.stride + from_x + j];
+    if (flip) t.src[(y + 2) * t.stride + x + 4] ^= 8'h08;
+  endfunction
+
+  // Source 16x16 block 6 of superblock (1, 3) copies the last four inserted
+  // blocks of (0, 3) in reverse Z order, so that its four hits have four
+  // vectors, and budget 12 ends its list right after them. Block 9 copies the
+  // four before them with bit 3 of sample (2, 4) flipped, which no lookup may
+  // find.
+  function tile_model directed_hash_tile();
+    tile_model t = new(make_config(48, 16, 2, 2, 1, 12, 1));
+    int n = 9;
+    int sx = t.block_x(n, 0);
+    int sy = t.block_y(n, 0);
+    int rx = 64 * 3;
+    fill_noise(t);
+    fill_valid_pvs(t);
+
+    // Copy in reverse Z order
+    for (int i = 0; i < 4; i++) begin
+      copy_block(t, sx + block_column(24 + i), sy + block_row(24 + i),
+                 rx + block_column(63 - i), block_row(63 - i), 0);
+      copy_block(t, sx + block_column(36 + i), sy + block_row(36 + i),
+                 rx + block_column(59 - i), block_row(59 - i), 1);
+    end
+    return t;
+  endfunction
 endclass
 
 module ibc_search_tb;
@@ -1307,6 +1404,34 @@ module ibc_search_tb;
     add_tile(t);
     expect_best8(t, 9, 24, -128, -64);
     run_session("hash hit of a block outside the tile decides its inside neighbour");
+
+    new_session();
+    t = gen.directed_flat_tile();
+    add_tile(t);
+
+    // Check that row 0 of the pattern wins at its lowest dx
+    for (int n = 5; n < 8; n++) begin
+      int pdx = t.pv_dx[t.pv_index(n, 0, 0)];
+      int pdy = t.pv_dy[t.pv_index(n, 0, 0)];
+      expect_copy(t, n, 0, 4 * ((pdx >>> 2) - 2), pdy - 1);
+    end
+
+    // Check that the tie goes to the lower dx with its own SAD
+    t = gen.directed_tie_tile();
+    add_tile(t);
+    expect_best8(t, 9, 4, -260, -64);
+    m = t.best_messages[80 * 9 + 5];
+    if (m.cost != 20576 || m.sad != 11168) fail("model does not tie the PV groups of the directed case");
+
+    // Check the exact copies and the near copies
+    t = gen.directed_hash_tile();
+    add_tile(t);
+    $display("  sb 9: %0d hash hits", t.hits[9]);
+    if (t.hits[9] != 4) fail("model finds other hits than the four exact copies");
+    for (int i = 0; i < 4; i++)
+      expect_best8(t, 9, 24 + i, 64 * 3 + block_column(63 - i) - t.block_x(9, 24 + i),
+                   block_row(63 - i) - t.block_y(9, 24 + i));
+    run_session("ties on dy and dx at flat content and across a 256 column boundary, hits in every source slot");
   endtask
 
   task automatic case_lags();
