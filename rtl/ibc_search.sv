@@ -34,7 +34,6 @@ module ibc_search #(
 
   // Resets
   logic                         core_rst_n;
-  logic                         core_port_rst_n;
   logic                         ring_sync_rst_n;
 
   // Handshake outputs before the reset gate
@@ -146,26 +145,24 @@ module ibc_search #(
   assign scan_out = 8'd0;
 
   // The synchronous resets act one edge after the synchronized reset falls, so
-  // gate the handshake outputs with a copy of it to hold them low from the
+  // gate the handshake outputs with it to hold them low from the
   // domain's first reset edge.
-  assign rec_ready = rec_ready_core & core_port_rst_n;
-  assign src_ready = src_ready_core & core_port_rst_n;
-  assign pv_ready = pv_ready_core & core_port_rst_n;
-  assign res_valid = res_valid_core & core_port_rst_n;
+  assign rec_ready = rec_ready_core & core_rst_n;
+  assign src_ready = src_ready_core & core_rst_n;
+  assign pv_ready = pv_ready_core & core_rst_n;
+  assign res_valid = res_valid_core & core_rst_n;
 
   // Synchronize resets
   ibc_reset_sync u_core_reset (
     .clk        (clk),
     .rst_n_in   (rst_n),
-    .rst_n_out  (core_rst_n),
-    .rst_n_copy (core_port_rst_n)
+    .rst_n_out  (core_rst_n)
   );
 
   ibc_reset_sync u_ring_reset (
     .clk        (ring_clk),
     .rst_n_in   (ring_rst_n),
-    .rst_n_out  (ring_sync_rst_n),
-    .rst_n_copy ()
+    .rst_n_out  (ring_sync_rst_n)
   );
 
   // Configuration and hash
