@@ -40,8 +40,12 @@ export CORE_AREA = 4.32 4.32 276.48 276.48
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
-export MACRO_PLACE_HALO = 2 2
-export MACRO_ROWS_HALO_X = 2
+# The pins of a bank leave on M4 along one edge and climb right there.
+# A 4 um halo beside that edge keeps repair from lining buffers up along
+# it: at 2 um the write bus buffers stood in a column at the edge of bank
+# 0, and the mouth of its channel overflowed.
+export MACRO_PLACE_HALO = 4 2
+export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 2
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
@@ -63,7 +67,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN = 10
+# Repair setup to 40 ps, since the layout must keep 30 ps in hand for
+# later changes and extraction moves the slack by some ps either way.
+export SETUP_SLACK_MARGIN = 40
 # Just under zero, so that the repair pads no end that already meets hold.
 # The constraints' 8 ps of hold uncertainty is the margin; at 0 or above,
 # each round added a thousand buffers or more to ends that met.

@@ -24,13 +24,156 @@ if {![info exists ::macro_clock_pins]} {
   return
 }
 
-# Hang each macro on the register tree, on a buffer of its own beside the
-# clock pin. The buffer is fed one level above the nearest leaf buffer,
-# so the macro is clocked ahead of its registers. Macro inputs need 50 ps
-# of hold, and every macro path has over 200 ps of setup slack.
 set dbu [$block getDbUnitsPerMicron]
-set macro_levels 1
+set corners [lmap scene [sta::scenes] {$scene name}]
+
+# Clock arrival at a register or macro pin, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Mean arrival at the pins of a list, for each corner
+proc mean_arrival {pins corners} {
+  set means {}
+  foreach corner $corners {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [clock_arrival $pin $corner]}]
+    }
+    dict set means $corner [expr {$total / max(1, [llength $pins])}]
+  }
+  return $means
+}
+
+# Clock the gates of the input port registers a little ahead of the
+# others. Behind their gates these registers came 25 to 50 ps after the
+# mean arrival, which the input delays count from, and each input took
+# four or five hold buffers. A gate is moved up the tree one level at a
+# time while that brings its registers nearer 15 ps ahead of the mean at
+# the latest corner. That covers the 8 ps of hold uncertainty and the
+# derates of the clock paths, and the clock wires of global routing, which
+# came 8 to 10 ps slower than the estimates here. No level is taken that
+# puts them over 30 ps ahead at any corner: sign-off allows port registers
+# 50 ps from the mean, and a gate taken to the top ran 92 ps ahead at the
+# slow corner.
+estimate_parasitics -placement
+set sample {}
+set count 0
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[incr count] % 8 == 0 && ![get_property [$pin instance] is_macro]} {
+    lappend sample $pin
+  }
+}
+set gates [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set frontier [list $net]
+  for {set depth 0} {$depth < 10 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        set inst [$sink getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[[$inst getMaster] isSequential] && [[$sink getMTerm] getName] eq "D"} {
+          # Find the gate behind the register's clock
+          set clock_net [[$inst findITerm CLK] getNet]
+          while {$clock_net ne "NULL"} {
+            set driver ""
+            foreach iterm [$clock_net getITerms] {
+              if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+              }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+              break
+            }
+            set clock_net [[$driver findITerm A] getNet]
+          }
+          if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+            dict lappend gates [$driver getName] "[$inst getName]/CLK"
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+
+# Move each gate up while that brings its port registers nearer the aim
+proc advance_port_gates {gates sample corners} {
+  set block [ord::get_db_block]
+  set target -15.0
+  set bound -30.0
+  set design_mean [mean_arrival $sample $corners]
+  dict for {gate_name registers} $gates {
+    set gate [$block findInst $gate_name]
+    set clock_pin [$gate findITerm CLK]
+    set registers [lsort -unique $registers]
+    set pins [lmap register $registers {get_pins $register}]
+    set best_net [$clock_pin getNet]
+    set best_offset ""
+    for {set level 0} {$level < 4} {incr level} {
+      set means [mean_arrival $pins $corners]
+      set offsets [lmap corner $corners \
+        {expr {[dict get $means $corner] - [dict get $design_mean $corner]}}]
+      set offset [tcl::mathfunc::max {*}$offsets]
+      if {$level > 0 && [tcl::mathfunc::min {*}$offsets] < $bound} {
+        break
+      }
+      if {$best_offset eq "" || abs($offset - $target) < abs($best_offset - $target)} {
+        set best_offset $offset
+        set best_net [$clock_pin getNet]
+      }
+      if {$offset < $target} {
+        break
+      }
+      set driver ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set up [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $up
+      estimate_parasitics -placement
+    }
+    if {[$clock_pin getNet] ne $best_net} {
+      $clock_pin disconnect
+      $clock_pin connect $best_net
+      estimate_parasitics -placement
+    }
+    puts [format "cts: gate %s of %d input port registers on %s, %.1f ps after the mean" \
+      $gate_name [llength $registers] [$best_net getName] $best_offset]
+  }
+}
+advance_port_gates $gates $sample $corners
+
+# Hang each macro on the register tree, on a buffer of its own beside its
+# clock pin. Macro inputs need 50 ps of hold, so a macro is clocked ahead
+# of the registers that drive them. Its outputs switch no earlier than
+# 196 ps after its clock, so it must not run far ahead of the registers
+# that take them either: fed from the root, one bank ran 216 ps ahead at
+# the slow corner, and its 256 read registers took two hold buffers each.
+# The feed is therefore picked by the hold slack on both sides.
+estimate_parasitics -placement
 set macro_number 0
+set macro_feeds {}
 foreach {iterm net_name} $::macro_clock_pins {
   set root [$block findNet $net_name]
   set leaf_drivers {}
@@ -49,7 +192,8 @@ foreach {iterm net_name} $::macro_clock_pins {
         if {$output ne "NULL"} {
           lappend frontier $output
         }
-      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+      } elseif {![string match ICG* [[$inst getMaster] getName]]
+                && [[$inst getMaster] getType] ne "BLOCK"} {
         incr registers
       }
     }
@@ -77,39 +221,227 @@ foreach {iterm net_name} $::macro_clock_pins {
     puts "cts: [$macro getName] on $net_name"
     continue
   }
-  set feed [[$nearest findITerm A] getNet]
-  for {set level 1} {$level <= $macro_levels} {incr level} {
-    foreach driver [$feed getITerms] {
+
+  # List the feeds, from the nearest leaf net up to four levels above it,
+  # where they are driven by buffers of the tree
+  set feeds [list [[$nearest findITerm Y] getNet]]
+  set net [[$nearest findITerm A] getNet]
+  while {$net ne "NULL" && [llength $feeds] < 5} {
+    set up "NULL"
+    foreach driver [$net getITerms] {
       set inst [$driver getInst]
       if {[$driver isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set feed [[$inst findITerm A] getNet]
-        break
+        lappend feeds $net
+        set up [[$inst findITerm A] getNet]
       }
     }
+    set net $up
   }
 
-  # Put the buffer just outside the macro's 2 um halo, level with the pin
+  # Put the buffer at the end of the row beside the pin, past the halo
   set box [$macro getBBox]
-  set offset [expr {int(2.5 * $dbu)}]
-  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
-    set x [expr {[$box xMax] + $offset}]
-  } else {
-    set x [expr {[$box xMin] - $offset - [[$nearest getMaster] getWidth]}]
-  }
+  set east [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2}]
+  set width [[$nearest getMaster] getWidth]
   set y [expr {min($pin_y, [$box yMax] - 2 * $dbu)}]
+  set x ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$y < [$row_box yMin] || $y >= [$row_box yMax]} {
+      continue
+    }
+    if {$east && [$row_box xMin] >= [$box xMax] && ($x eq "" || [$row_box xMin] < $x)} {
+      set x [$row_box xMin]
+    } elseif {!$east && [$row_box xMax] <= [$box xMin]
+              && ($x eq "" || [$row_box xMax] - $width > $x)} {
+      set x [expr {[$row_box xMax] - $width}]
+    }
+  }
+  if {$x eq ""} {
+    error "cts: no row beside the clock pin of [$macro getName]"
+  }
   set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$macro_number"]
   set net [odb::dbNet_create $block "clknet_macro_$macro_number"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr macro_number
-  puts [format "cts: %s on a buffer of %s, %.1f um from the nearest leaf buffer" \
-    [$macro getName] [$feed getName] [expr {$best_distance / double($dbu)}]]
+
+  # Note the macro's hold ends: its inputs and the registers its outputs feed
+  set inputs {}
+  set outputs {}
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [[$pin getMTerm] getName] eq "clk"} {
+      continue
+    }
+    if {[$pin isInputSignal]} {
+      lappend inputs [get_pins "[$macro getName]/[[$pin getMTerm] getName]"]
+    } elseif {[$pin isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} {
+          lappend outputs [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  lappend macro_feeds [list $macro $buffer $feeds $inputs $outputs]
 }
+
+# Try the feeds of each macro from the leaf upwards, and keep the first
+# that leaves hold met at both ends, else the one that comes nearest
+proc pick_macro_feeds {macro_feeds} {
+  foreach entry $macro_feeds {
+    lassign $entry macro buffer feeds inputs outputs
+    set pin [$buffer findITerm A]
+    set best ""
+    foreach feed $feeds {
+      $pin disconnect
+      $pin connect $feed
+      estimate_parasitics -placement
+      set input_slack [tcl::mathfunc::min 1e9 {*}[lmap end $inputs {get_property $end slack_min}]]
+      set output_slack [tcl::mathfunc::min 1e9 {*}[lmap end $outputs {get_property $end slack_min}]]
+      set worst [expr {min($input_slack, $output_slack)}]
+      if {$best eq "" || $worst > $best_worst} {
+        set best $feed
+        set best_worst $worst
+        set best_slacks [list $input_slack $output_slack]
+      }
+      if {$worst >= 0} {
+        break
+      }
+    }
+    if {[$pin getNet] ne $best} {
+      $pin disconnect
+      $pin connect $best
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %s on %s, worst hold slack %.1f ps at its inputs, %.1f ps behind its outputs" \
+      [$macro getName] [$best getName] {*}$best_slacks]
+  }
+}
+pick_macro_feeds $macro_feeds
 global_connect
+
+# Check the gates again, now that the macro buffers load the tree, and
+# then the macros, whose input registers the gates may have moved
+advance_port_gates $gates $sample $corners
+pick_macro_feeds $macro_feeds
+
+# Pull in late registers on port paths. Sign-off holds every register on
+# a port path to 50 ps of the mean arrival, and one address register of
+# a bank came 52 ps late at the slow corner. Such a register is moved to
+# the net above its leaf, unless that takes it over 35 ps early.
+set clock_pins [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  dict set clock_pins [get_full_name [$pin instance]] $pin
+}
+set port_registers [dict create]
+set seen [dict create]
+set forward {}
+set backward {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] eq "scan_en"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend forward $net
+  } else {
+    lappend backward $net
+  }
+}
+while {[llength $forward]} {
+  set net [lindex $forward end]
+  set forward [lrange $forward 0 end-1]
+  if {[dict exists $seen f[$net getName]]} {
+    continue
+  }
+  dict set seen f[$net getName] 1
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {![$sink isInputSignal] || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      dict set port_registers [$inst getName] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend forward [$output getNet]
+      }
+    }
+  }
+}
+while {[llength $backward]} {
+  set net [lindex $backward end]
+  set backward [lrange $backward 0 end-1]
+  if {[dict exists $seen b[$net getName]]} {
+    continue
+  }
+  dict set seen b[$net getName] 1
+  foreach driver [$net getITerms] {
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      dict set port_registers [$inst getName] 1
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend backward [$input getNet]
+      }
+    }
+  }
+}
+foreach name [dict keys $port_registers] {
+  set key [string map [list "\\" ""] $name]
+  if {[dict exists $clock_pins $key]} {
+    dict set port_registers $name [dict get $clock_pins $key]
+  } else {
+    dict unset port_registers $name
+  }
+}
+set design_mean [mean_arrival $sample $corners]
+set limit 35.0
+set pulled 0
+dict for {name pin} $port_registers {
+  set offsets [lmap corner $corners \
+    {expr {[clock_arrival $pin $corner] - [dict get $design_mean $corner]}}]
+  if {[tcl::mathfunc::max {*}$offsets] <= $limit} {
+    continue
+  }
+  set clock_iterm [[$block findInst $name] findITerm CLK]
+  set leaf [$clock_iterm getNet]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect [[$driver findITerm A] getNet]
+  estimate_parasitics -placement
+  set moved [lmap corner $corners \
+    {expr {[clock_arrival $pin $corner] - [dict get $design_mean $corner]}}]
+  if {[tcl::mathfunc::min {*}$moved] < -$limit} {
+    $clock_iterm disconnect
+    $clock_iterm connect $leaf
+    estimate_parasitics -placement
+    continue
+  }
+  incr pulled
+  puts [format "cts: port register %s pulled in from %.1f to %.1f ps after the mean" \
+    $name [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::max {*}$moved]]
+}
+puts "cts: [dict size $port_registers] registers on port paths, $pulled pulled in"
 
 # Reorder the scan chains by clock leaf. Neighbours on one leaf see next
 # to no skew, so their short scan paths need no hold buffers, and only the
@@ -225,6 +557,35 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     lappend ordered {*}[snake_order $entries]
   }
+  # Follow each synchronizer's first stage by its second stage
+  # Other scan data between the two stages would count as logic inside the
+  # synchronizer, so the pair is kept adjacent in the chain.
+  set by_name [dict create]
+  foreach flop $ordered {
+    dict set by_name [$flop getName] $flop
+  }
+  set paired [dict create]
+  foreach flop $ordered {
+    set second [regsub {(sync|reset)_stage1} [$flop getName] {\1_stage2}]
+    if {$second ne [$flop getName] && [dict exists $by_name $second]} {
+      dict set paired $second [$flop getName]
+    }
+  }
+  set reordered {}
+  foreach flop $ordered {
+    set name [$flop getName]
+    if {[dict exists $paired $name]} {
+      continue
+    }
+    lappend reordered $flop
+    set second [regsub {(sync|reset)_stage1} $name {\1_stage2}]
+    if {$second ne $name && [dict exists $paired $second]} {
+      lappend reordered [dict get $by_name $second]
+    }
+  }
+  set ordered $reordered
+  puts "cts: chain $chain, [dict size $paired] synchronizer pairs kept adjacent"
+
   if {[regexp {(sync|reset)_stage1} [[lindex $ordered end] getName]]} {
     set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
   }

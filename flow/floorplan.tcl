@@ -45,11 +45,12 @@ set bank_height [expr {[$bank_master getHeight] / $dbu}]
 set hash_width [expr {[[$hash_table getMaster] getWidth] / $dbu}]
 
 # Every macro has its pins on the left edge, so MY turns them east.
-# A pin channel holds the read registers of the two banks that face it.
-# The hash table stands off the west edge, which keeps the rows there
-# above the 14 um below which a row gets no tap.
+# A pin channel carries the read and write buses of the two banks that
+# face it.
+# The hash table stands 18.36 um off the west edge, which leaves rows of
+# 14 um beside its 4 um halo. A shorter row gets no tap.
 set pin_channel 25.0
-set hash_inset 18.0
+set hash_inset 18.36
 set west_column [expr {max($bank_width, $hash_inset + $hash_width)}]
 set pair_left [expr {$core_left + $west_column + $pin_channel}]
 set pair_pitch [expr {2 * $bank_width + $pin_channel}]
@@ -67,6 +68,12 @@ dict for {index inst} $banks {
     set x [expr {$x + $bank_width + $pin_channel}]
   }
   set y [expr {$index < 4 ? $north_y : $south_y}]
+
+  # Mirror the south row about X, so that both rows turn their read ports
+  # to the datapath band and their write and address ports away from it
+  if {$index >= 4} {
+    set orientation [dict get {MY R180 R0 MX} $orientation]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
@@ -83,6 +90,21 @@ foreach inst [concat [dict values $banks] $source_buffer $hash_table] {
     [$inst getOrient] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
     [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
 }
+
+# Keep a corridor free of logic for the write bus, from the south row to
+# the north row along the pin edges of banks 0 and 4. Each of its 256 bits
+# reaches all eight banks, and the global routes of all of them climb in
+# this one column, beside the read buses of banks 0 and 4. Through the
+# datapath logic of the band and the cells of the channels, they
+# overflowed. Buffers may still be placed in it.
+set corridor_width 12.0
+set bank_box [[dict get $banks 0] getBBox]
+set corridor [odb::dbBlockage_create $block [$bank_box xMax] [$core yMin] \
+  [expr {[$bank_box xMax] + round($corridor_width * $dbu)}] [$core yMax]]
+$corridor setSoft
+puts [format "floorplan: write bus corridor of %.1f um east of %.2f um" $corridor_width \
+  [expr {[$bank_box xMax] / $dbu}]]
+
 set east_end [expr {$pair_left + 2 * $pair_pitch}]
 puts [format "floorplan: result stage east of %.2f um, %.2f um wide" \
   $east_end [expr {$core_right - $east_end}]]
@@ -111,15 +133,15 @@ set_io_pin_constraint -region "left:$north_y-$core_top" -group -order -pin_names
 # Put the reconstruction stream, clock and reset level with the datapath band
 set_io_pin_constraint -region "left:$band_bottom-$band_top" -group -order -pin_names [concat \
   [get_ports {rec_valid rec_ready rec_first}] [bus_ports rec_data 256] \
-  [get_ports {clk rst_n res_ready}]]
+  [get_ports {clk rst_n}]]
 
 # Put the predicted vectors beside the hash table
 set_io_pin_constraint -region "left:$core_bottom-$band_bottom" -group -order -pin_names [concat \
   [get_ports {pv_valid pv_ready}] [bus_ports pv_data 64]]
 
-# Put the results at the east end of the band
+# Put the whole result link at the east end of the band
 set_io_pin_constraint -region "right:$band_bottom-$band_top" -group -order -pin_names [concat \
-  [get_ports res_valid] [bus_ports res_data 96]]
+  [get_ports {res_valid res_ready}] [bus_ports res_data 96]]
 
 # Put the ring in the middle of the north edge and scan on the south edge
 set middle [expr {$die_width / 2}]

@@ -40,10 +40,25 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Straps over the macros' M4 supply pins
-define_pdn_grid -name macros -macro -cells {fakeram7_256x256 fakeram7_2048x39} \
-  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# A macro's signal pins line one edge, and the wires that leave them climb
+# to M5 right there: keep the M5 straps of the 256x256 macros 2.6 um or
+# more off both edges. The last strap of the hash table already stands
+# 3.5 um off its pin edge. M6 is the only horizontal signal layer over a
+# macro, and the write bus and the west streams cross the macros on it,
+# so the macros take their own M6 straps at twice the core pitch, in
+# place of the core's.
+foreach {grid cells offset} {
+  banks fakeram7_256x256 2.7
+  hash_table fakeram7_2048x39 0.3
+} {
+  define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE \
+    -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+}
 
-puts "pdn: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at 12.5 um, M8 and M9 mesh at $mesh_pitch um"
+puts "pdn: M1 and M2 rails, M5 and M6 straps at 5.4 um (M6 at 10.8 over the macros),\
+  M7 at 12.5 um, M8 and M9 mesh at $mesh_pitch um"

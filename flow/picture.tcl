@@ -7,7 +7,8 @@ foreach lef [glob $kit/asap7sc7p5t_28_*_1x_220121a.lef $kit/fakeram7_256x256.lef
 }
 read_def $::env(LAYOUT_DEF)
 
-# Leave out the supply nets, which would hide the cells and wires
+# Leave out the supply nets, which would hide the cells and wires, and the
+# instance names, which cover the macros
 save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(LAYOUT_PICTURE)
+  -display_option {Misc/Instances/Names false} $::env(LAYOUT_PICTURE)
 puts "picture: $::env(LAYOUT_PICTURE) from $::env(LAYOUT_DEF)"

@@ -1,10 +1,16 @@
 # Detailed routing gate
 
-# Take the overflow from the global router's final congestion report
+# Take the overflow from the global router's log. The final congestion
+# report gives it for the first full route, and each incremental route
+# after a repair reports only the overflow that it leaves.
 set log [open $::env(LOG_DIR)/5_1_grt.log]
 set overflow ""
 while {[gets $log line] >= 0} {
   if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+    set overflow $total
+  } elseif {$overflow ne "" && [regexp {^global_route -end_incremental} $line]} {
+    set overflow 0
+  } elseif {$overflow ne "" && [regexp {GRT-9010\] \d+ gcell edges exceed .* by (\d+) tracks} $line -> total]} {
     set overflow $total
   }
 }

@@ -99,10 +99,12 @@ set edge_tolerance [expr {0.05 * $dbu}]
 proc at_edge {a b} {
   return [expr {abs($a - $b) <= $::edge_tolerance}]
 }
+# The south row is mirrored about X, so that both rows face the band with
+# their read ports
 set bank_misses {}
 dict for {index inst} $banks {
   set box [$inst getBBox]
-  set orientation [expr {$index % 2 ? "R0" : "MY"}]
+  set orientation [lindex {MY R0 MY R0 R180 MX R180 MX} $index]
   if {[$inst getOrient] ne $orientation} {
     lappend bank_misses "bank $index is [$inst getOrient], not $orientation"
   }
@@ -125,7 +127,7 @@ foreach {left right} {0 1 2 3 4 5 6 7} {
   }
 }
 judge [expr {[dict size $banks] == 8 && ![llength $bank_misses]}] "window banks" \
-  [expr {[llength $bank_misses] ? [join $bank_misses ", "] : "two rows of MY/R0 pairs, channels of $min_channel um or more"}]
+  [expr {[llength $bank_misses] ? [join $bank_misses ", "] : "MY/R0 pairs in the north row, R180/MX in the south row, channels of $min_channel um or more"}]
 
 if {$source_buffer ne ""} {
   set box [$source_buffer getBBox]
@@ -178,8 +180,8 @@ judge [expr {$short_rows == 0}] rows "$short_rows rows under $min_row um"
 
 # Pin sides and layers
 set sides {
-  left {res_ready rst_n clk rec_* src_* pv_*}
-  right {res_valid res_data*}
+  left {rst_n clk rec_* src_* pv_*}
+  right {res_valid res_ready res_data*}
   top {ring_*}
   bottom {scan_*}
 }
