@@ -331,8 +331,11 @@ pick_macro_feeds $macro_feeds
 
 # Pull in late registers on port paths. Sign-off holds every register on
 # a port path to 50 ps of the mean arrival, and one address register of
-# a bank came 52 ps late at the slow corner. Such a register is moved to
-# the net above its leaf, unless that takes it over 35 ps early.
+# a bank came 52 ps late at the slow corner. Routed clock wires add up to
+# 18 ps to the estimate here, so a register over 30 ps late is moved to
+# the net above its leaf, unless that takes it over 30 ps early. The
+# registers behind the port gates moved above are left out: moved one by
+# one, the 256 of a bus loaded the net above until all came later.
 set clock_pins [dict create]
 foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
   dict set clock_pins [get_full_name [$pin instance]] $pin
@@ -406,8 +409,13 @@ foreach name [dict keys $port_registers] {
     dict unset port_registers $name
   }
 }
+dict for {gate_name registers} $gates {
+  foreach register $registers {
+    dict unset port_registers [string range $register 0 end-4]
+  }
+}
 set design_mean [mean_arrival $sample $corners]
-set limit 35.0
+set limit 30.0
 set pulled 0
 dict for {name pin} $port_registers {
   set offsets [lmap corner $corners \
@@ -477,6 +485,29 @@ proc scan_targets {net} {
   return $found
 }
 
+# Whether a net feeds nothing but one output port, through buffers alone
+proc feeds_only_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {$bterm ne $port} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ![feeds_only_port $output $port]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Order placed objects along a snake of 10 um bands
 proc snake_order {entries} {
   set band [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -523,12 +554,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
   # Find where the chain enters and where it leaves for scan_out
   set head [[[lindex $flops 0] findITerm SI] getNet]
-  set tail $scan_out
+  # A buffer that also feeds functional loads must keep its input: the
+  # port then gets a buffer of its own on the new last flip-flop.
+  set tail ""
   if {[$scan_out getNet] ne $net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
-          && $scan_out in [scan_targets [[$inst findITerm Y] getNet]]} {
+          && [feeds_only_port [[$inst findITerm Y] getNet] $scan_out]} {
         set tail $iterm
       }
     }
@@ -606,8 +639,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
       [$flop findITerm QN] connect $source
     }
   }
-  $tail disconnect
-  $tail connect $source
+  if {$tail ne ""} {
+    $tail disconnect
+    $tail connect $source
+  } else {
+    set last [lindex $ordered end]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+      "scan_out_buffer_$chain"]
+    $port_buffer setLocation {*}[$last getLocation]
+    $port_buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$port_buffer findITerm A] connect $source
+    [$port_buffer findITerm Y] connect $port_net
+    $scan_out disconnect
+    $scan_out connect $port_net
+  }
 
   # Remove the buffers that only drove the old scan inputs
   set removed 0
