@@ -14,3 +14,4 @@ ASAP7 for a 1.0 GHz clock.
    plan
    integration
    design_review
+   verification

@@ -324,7 +324,8 @@ Layer   Shape           Width   Pitch   Note
 ======= =============== ======= ======= ============================
 M1, M2  rails           0.018   0.54    along the cell rows
 M5      straps          0.12    5.4     also over the macros, down to their M4 supply pins
-M6      straps          0.288   5.4
+M6      straps          0.288   5.4     10.8 over the macros
+M7      straps          0.544   12.5    join the horizontal M6 and M8
 M8, M9  mesh            1.6     25
 ======= =============== ======= ======= ============================
 
@@ -333,16 +334,22 @@ Widths and pitches are in um.
 The M8 and M9 pitch of 25 um for each pair of rails puts a strap of the
 right net under each bump of the assumed 50 um bump pitch.
 
-The measured figures are filled in from the layout runs:
+The RTL is frozen at the commit that the README names, and the outline
+below is fixed from the first synthesis of that RTL: standard cells,
+taps and macros take 53.3% of the core at the start of placement.
+Measured figures come from run 02 of the run records:
 
-================ ====================== ==========
+================ ====================== ===========================
 Figure           Planned                Measured
-================ ====================== ==========
-die size         279.72 um x 279.72 um  pending
-core size        270 um x 270 um        pending
-utilization      53%                    pending
-cell area        9,900 um2              pending
-================ ====================== ==========
+================ ====================== ===========================
+die              279.72 um square       280.80 um square, 78,849 um2
+core             270 um square          272.16 um square, 74,071 um2
+utilization      53% at the start       53.3% at the start, 57% routed
+cell area        9,900 um2              9,590 um2 after synthesis
+================ ====================== ===========================
+
+The core and its margin are multiples of 2.16 um, so that the macros sit
+flush on the core edges and on the placement grid.
 
 I/O budgets
 -----------

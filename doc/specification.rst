@@ -209,6 +209,11 @@ transfer request. It leaves the shadow as it is, so that a transfer that
 the core has already seen reads a stable shadow, and it never creates an
 update. The core keeps running on its active and pending configuration.
 
+A core reset moves the Gray-coded taken tag by more than one step, so a
+status word that a load captures within a few ``ring_clk`` cycles of a
+core reset can show a mixed tag. Read the status again after the reset
+has ended.
+
 Scan
 ----
 
