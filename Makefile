@@ -54,6 +54,40 @@ ci: ci-signoff ci-synth ci-place ci-equiv ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 ci-signoff:
+	@echo "ci: sign-off of lock, design, bench, coverage and mutants"
+	@mkdir -p build
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci 2>&1 | tee build/signoff_ci.log
+	@tail -n 1 build/signoff_ci.log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) ' \
+	    || { echo "ci: sign-off of lock, design, bench, coverage and mutants did not end PARTIAL or OPEN"; exit 1; }
+
+ci-synth: ci-signoff
+	@echo "ci: synthesis"
+	$(MAKE) synth
+
+ci-place: ci-synth
+	@echo "ci: layout through global placement"
+	@test -f flow/flow.mk || { echo "ci: flow/flow.mk is missing"; exit 1; }
+	$(MAKE) $(PLACE_TARGET)
+	$(MAKE) placed-check
+
+# Tap cells have no function, so the proof of the placed netlist leaves them out.
+ci-equiv: ci-place
+	@echo "ci: equivalence of the placed netlist"
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_CELLS_IGNORED="$(TAP_CELLS)"
+
+ci-early: ci-place
+	@echo "ci: early sign-off of the placed layout"
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early 2>&1 | tee build/signoff_early.log
+	@tail -n 1 build/signoff_early.log | grep -Eq '^SIGNOFF PARTIAL ' \
+	    || { echo "ci: early sign-off did not end PARTIAL"; exit 1; }
+
+ci-floorplan: ci-place
+	@echo "ci: floorplan check"
+	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+
+# Sign-off
+# Rebuilds the layout from a clean build folder, then runs every check.
+signoff:
 	rm -rf $(BUILD)
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
