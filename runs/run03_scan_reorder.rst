@@ -38,3 +38,8 @@ before routing was under the new threshold. The static drop was not
 measured because the configured M9 source points lay off the straps
 (the VDD and VSS strap positions had been swapped); the sources were
 corrected for the next run.
+
+A run of the power and drop checks alone, with the corrected sources,
+then read 3.38% on VDD (23.7 mV at window bank 7, against 3%) and a
+passing VSS at 131.7 mW. The VDD bumps of the assumed 50 um grid leave
+the south-east banks between bump rows.
