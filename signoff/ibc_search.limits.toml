@@ -82,3 +82,8 @@ min = 7500
 [[goal]]
 figure = "bench_pv_latency_cycles"
 max = 12
+
+# square outline from 53% starting utilization at RTL freeze, 280.80 um die
+[[goal]]
+figure = "die_area_um2"
+max = 78849
