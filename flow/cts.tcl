@@ -329,128 +329,6 @@ global_connect
 advance_port_gates $gates $sample $corners
 pick_macro_feeds $macro_feeds
 
-# Pull in late registers on port paths. Sign-off holds every register on
-# a port path to 50 ps of the mean arrival, and one address register of
-# a bank came 52 ps late at the slow corner. Routed clock wires add up to
-# 18 ps to the estimate here, so a register over 30 ps late is moved to
-# the net above its leaf, unless that takes it over 30 ps early. The
-# registers behind the port gates moved above are left out: moved one by
-# one, the 256 of a bus loaded the net above until all came later.
-set clock_pins [dict create]
-foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-  dict set clock_pins [get_full_name [$pin instance]] $pin
-}
-set port_registers [dict create]
-set seen [dict create]
-set forward {}
-set backward {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] eq "scan_en"} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    lappend forward $net
-  } else {
-    lappend backward $net
-  }
-}
-while {[llength $forward]} {
-  set net [lindex $forward end]
-  set forward [lrange $forward 0 end-1]
-  if {[dict exists $seen f[$net getName]]} {
-    continue
-  }
-  dict set seen f[$net getName] 1
-  foreach sink [$net getITerms] {
-    set inst [$sink getInst]
-    if {![$sink isInputSignal] || [[$inst getMaster] getType] eq "BLOCK"} {
-      continue
-    }
-    if {[[$inst getMaster] isSequential]} {
-      dict set port_registers [$inst getName] 1
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend forward [$output getNet]
-      }
-    }
-  }
-}
-while {[llength $backward]} {
-  set net [lindex $backward end]
-  set backward [lrange $backward 0 end-1]
-  if {[dict exists $seen b[$net getName]]} {
-    continue
-  }
-  dict set seen b[$net getName] 1
-  foreach driver [$net getITerms] {
-    set inst [$driver getInst]
-    if {![$driver isOutputSignal] || [[$inst getMaster] getType] eq "BLOCK"} {
-      continue
-    }
-    if {[[$inst getMaster] isSequential]} {
-      dict set port_registers [$inst getName] 1
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend backward [$input getNet]
-      }
-    }
-  }
-}
-foreach name [dict keys $port_registers] {
-  set key [string map [list "\\" ""] $name]
-  if {[dict exists $clock_pins $key]} {
-    dict set port_registers $name [dict get $clock_pins $key]
-  } else {
-    dict unset port_registers $name
-  }
-}
-dict for {gate_name registers} $gates {
-  foreach register $registers {
-    dict unset port_registers [string range $register 0 end-4]
-  }
-}
-set design_mean [mean_arrival $sample $corners]
-set limit 30.0
-set pulled 0
-dict for {name pin} $port_registers {
-  set offsets [lmap corner $corners \
-    {expr {[clock_arrival $pin $corner] - [dict get $design_mean $corner]}}]
-  if {[tcl::mathfunc::max {*}$offsets] <= $limit} {
-    continue
-  }
-  set clock_iterm [[$block findInst $name] findITerm CLK]
-  set leaf [$clock_iterm getNet]
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  $clock_iterm disconnect
-  $clock_iterm connect [[$driver findITerm A] getNet]
-  estimate_parasitics -placement
-  set moved [lmap corner $corners \
-    {expr {[clock_arrival $pin $corner] - [dict get $design_mean $corner]}}]
-  if {[tcl::mathfunc::min {*}$moved] < -$limit} {
-    $clock_iterm disconnect
-    $clock_iterm connect $leaf
-    estimate_parasitics -placement
-    continue
-  }
-  incr pulled
-  puts [format "cts: port register %s pulled in from %.1f to %.1f ps after the mean" \
-    $name [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::max {*}$moved]]
-}
-puts "cts: [dict size $port_registers] registers on port paths, $pulled pulled in"
-
 # Reorder the scan chains by clock leaf. Neighbours on one leaf see next
 # to no skew, so their short scan paths need no hold buffers, and only the
 # step from one leaf to the next can. The chains keep their flip-flops.
@@ -688,6 +566,146 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 }
 close $listing
+
+# Pull in late registers on port paths. Sign-off holds every register on
+# a port path to 50 ps of the mean arrival, and one address register of
+# a bank came 52 ps late at the slow corner. Routed clock wires added up
+# to 23 ps to the estimate here, so a register over 20 ps late is moved to
+# the net above its leaf, unless that takes it over 30 ps early. The
+# registers behind the port gates moved above are left out: moved one by
+# one, the 256 of a bus loaded the net above until all came later. This
+# comes after the scan reorder, which picks the registers at the ports of
+# the chains.
+set clock_pins [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  dict set clock_pins [get_full_name [$pin instance]] $pin
+}
+set port_registers [dict create]
+set seen [dict create]
+set forward {}
+set backward {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] eq "scan_en"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend forward $net
+  } else {
+    lappend backward $net
+  }
+}
+while {[llength $forward]} {
+  set net [lindex $forward end]
+  set forward [lrange $forward 0 end-1]
+  if {[dict exists $seen f[$net getName]]} {
+    continue
+  }
+  dict set seen f[$net getName] 1
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {![$sink isInputSignal] || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      dict set port_registers [$inst getName] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend forward [$output getNet]
+      }
+    }
+  }
+}
+while {[llength $backward]} {
+  set net [lindex $backward end]
+  set backward [lrange $backward 0 end-1]
+  if {[dict exists $seen b[$net getName]]} {
+    continue
+  }
+  dict set seen b[$net getName] 1
+  foreach driver [$net getITerms] {
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      dict set port_registers [$inst getName] 1
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend backward [$input getNet]
+      }
+    }
+  }
+}
+foreach name [dict keys $port_registers] {
+  set key [string map [list "\\" ""] $name]
+  if {[dict exists $clock_pins $key]} {
+    dict set port_registers $name [dict get $clock_pins $key]
+  } else {
+    dict unset port_registers $name
+  }
+}
+dict for {gate_name registers} $gates {
+  foreach register $registers {
+    dict unset port_registers [string range $register 0 end-4]
+  }
+}
+set design_mean [mean_arrival $sample $corners]
+set limit 20.0
+set early_limit 30.0
+set pulled 0
+dict for {name pin} $port_registers {
+  set offsets [lmap corner $corners \
+    {expr {[clock_arrival $pin $corner] - [dict get $design_mean $corner]}}]
+  if {[tcl::mathfunc::max {*}$offsets] <= $limit} {
+    continue
+  }
+  set clock_iterm [[$block findInst $name] findITerm CLK]
+  set leaf [$clock_iterm getNet]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+
+  # A register right behind a gate moves with it: the gate is moved instead
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    set clock_iterm [$driver findITerm CLK]
+    set leaf [$clock_iterm getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect [[$driver findITerm A] getNet]
+  estimate_parasitics -placement
+  set moved [lmap corner $corners \
+    {expr {[clock_arrival $pin $corner] - [dict get $design_mean $corner]}}]
+  if {[tcl::mathfunc::min {*}$moved] < -$early_limit} {
+    $clock_iterm disconnect
+    $clock_iterm connect $leaf
+    estimate_parasitics -placement
+    continue
+  }
+  incr pulled
+  puts [format "cts: port register %s pulled in from %.1f to %.1f ps after the mean" \
+    $name [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::max {*}$moved]]
+}
+puts "cts: [dict size $port_registers] registers on port paths, $pulled pulled in"
 
 # Read the constraints again, so that port budgets follow the tree
 set ::clock_tree_built 1

@@ -1,15 +1,15 @@
 # Layout flow of ibc_search
 
 LAYOUT_CONFIG := $(CURDIR)/flow/config.mk
-LAYOUT_WORK := $(CURDIR)/build/ibc_search/pnr
+LAYOUT_WORK ?= $(CURDIR)/build/ibc_search/pnr
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/ibc_search/base
 LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/ibc_search/base
 LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/ibc_search/base
 LAYOUT_KEYS := $(LAYOUT_WORK)/keys
-LAYOUT_FINAL := $(CURDIR)/build/ibc_search/final
+LAYOUT_FINAL ?= $(CURDIR)/build/ibc_search/final
 LAYOUT_NETLIST ?= $(CURDIR)/build/ibc_search/synth/ibc_search.v
 LAYOUT_SDC ?= $(CURDIR)/flow/ibc_search.sdc
-LAYOUT_PICTURE := $(CURDIR)/doc/ibc_search_layout.png
+LAYOUT_PICTURE ?= $(CURDIR)/doc/ibc_search_layout.png
 
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
