@@ -47,7 +47,15 @@ set_design_rules -same_polarity
 # Logic still moves across their borders, and the netlist is written flat.
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}$sources
+# Take top parameters for trial builds (SYNTH_PARAMETERS="LANES=3")
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $setting
+        puts "synth: parameter $setting"
+    }
+}
+read_rtl -top $top {*}$parameters {*}$sources
 link_design
 
 # Hold the instantiated clock gates
