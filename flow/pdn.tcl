@@ -18,15 +18,45 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {6.25 - 0.544}] \
   -pitch 12.5 -offset 5.0
 
-# Mesh on M8 and M9, one strap of each rail every 25 um, so that a bump
-# every 50 um of each rail lands on a strap of its own net
-set mesh_pitch 25.0
-set mesh_width 1.6
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset 5.0
+# Bump grid
+# The package has a bump of each rail every 50 um, fixed to the die
+# origin: VDD at (21.82 + 50i, 9.32 + 50j) and VSS at (34.32 + 50i,
+# 34.32 + 50j). The mesh below is placed from the core origin, so it
+# follows a change of the die or of the core margin.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core_x [expr {[[$block getCoreArea] xMin] / $dbu}]
+set core_y [expr {[[$block getCoreArea] yMin] / $dbu}]
+
+# Return the offset and first net of a mesh whose VSS straps run at
+# vss_position + k * pitch, with VDD straps halfway between them. The
+# remainders are taken in nanometres to keep them exact.
+proc mesh_start {vss_position origin pitch} {
+  set pitch_nm [expr {round($pitch * 1000)}]
+  set half_nm [expr {$pitch_nm / 2}]
+  set phase_nm [expr {round(($vss_position - $origin) * 1000) % $pitch_nm}]
+  if {$phase_nm < $half_nm} {
+    return [list -offset [expr {$phase_nm / 1000.0}] -starts_with GROUND]
+  }
+  return [list -offset [expr {($phase_nm - $half_nm) / 1000.0}] -starts_with POWER]
+}
+
+# Mesh on M8 and M9
+# The kit's deck caps both layers at 2 um (M8.W.5, M9.W.5), so the mesh
+# gains metal by count, not by width. M9 keeps one strap of each rail
+# every 25 um, which puts every bump column on a strap of its own net.
+# M8 has no bumps and takes one strap of each rail every 12.5 um, so the
+# current of a VDD bump reaches a VDD strap on M8 within 6.25 um of the
+# bump centre, not 12.5 um.
+set mesh_width 2.0
+set m9_pitch 25.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width \
+  -spacing [expr {$m9_pitch / 2 - $mesh_width}] -pitch $m9_pitch \
+  {*}[mesh_start 34.32 $core_x $m9_pitch]
+set m8_pitch 12.5
+add_pdn_stripe -grid core -layer M8 -width $mesh_width \
+  -spacing [expr {$m8_pitch / 2 - $mesh_width}] -pitch $m8_pitch \
+  {*}[mesh_start 9.32 $core_y $m8_pitch]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -61,4 +91,4 @@ foreach {grid cells offset} {
 }
 
 puts "pdn: M1 and M2 rails, M5 and M6 straps at 5.4 um (M6 at 10.8 over the macros),\
-  M7 at 12.5 um, M8 and M9 mesh at $mesh_pitch um"
+  M7 at 12.5 um, M8 at $m8_pitch um and M9 at $m9_pitch um, $mesh_width um wide"
