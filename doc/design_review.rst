@@ -4,7 +4,9 @@ Design review of ibc_search
 The table lists the cases in which the first plan of the engine failed
 and how the design now handles it. Findings R1 to R13 changed the plan.
 Findings R14 to R18 were later cases that also held against the plan,
-and each was fixed in the specification. Severity is high where a result
+and each was fixed in the specification. Findings R19 to R26 come from
+the review of the change to three lanes, and R27 from a later reading
+of the ring. Severity is high where a result
 could be wrong or the engine could hang, and medium where the engine
 lost candidates or a margin. The last column names the run that shows
 the fix and, in parentheses, the testbench test (``+test=NAME``) that
@@ -196,6 +198,95 @@ contains it.
        core.
      - Ring reset in each cycle of a transfer, and right after a core
        reset (tests ``ring`` and ``resets``).
+   * - R19
+     - medium
+     - Three lanes: the plan said that a pattern of the same width in
+       groups spans three quarters of the columns. Three groups cover 8
+       columns, so 6 groups span 16 columns, two thirds of the 24 at
+       four lanes. Groups stepped by 3 columns would start at 15 and
+       reach past the tile.
+     - Groups are numbered within each 8-column unit and start at 0, 3
+       and 5 only, and the pattern steps by group number. The plan gives
+       ``8W/3`` columns for ``W`` groups.
+     - The bench's pattern groups at three lanes, compared with the
+       model in every run (all tests at ``LANES = 3``).
+   * - R20
+     - medium
+     - Three lanes: the minimum of 7,500 candidates per lane holds only
+       if a vector scored twice counts twice. A list of 110 pattern
+       groups holds 318 distinct vectors per 8x8 block, 6,784 per lane.
+     - The minimum counts lane scores, as the requirements define a
+       lane's work (one candidate per cycle). The plan gives the
+       distinct count beside it.
+     - ``FIGURE sb_candidates`` counted at the lanes (test
+       ``workload``).
+   * - R21
+     - medium
+     - Three lanes: a PV at 5 mod 8 lies in two groups, so its lane and
+       its group were open, and a rate term taken from the PV that
+       formed a group would give a twice-scored vector two costs.
+     - The home group of 5 mod 8 starts at 5. The rate is taken against
+       the 8x8 block's PV 0 whatever the group, and ``SAD16`` sums raw
+       ``SAD8`` values.
+     - PV costs and best vectors compared with the model in every run
+       (tests ``directed`` and ``workload``).
+   * - R22
+     - medium
+     - The plan gave the tie order only within one read. A running best
+       replaced only on a strictly lower cost, or compared unsigned,
+       keeps the wrong vector across reads.
+     - The running best is replaced by a winner lower in cost, then
+       ``dy``, then ``dx``, signed. The specification's rule decides
+       every tie.
+     - Best messages compared with the model (tests ``directed`` and
+       ``workload``).
+   * - R23
+     - medium
+     - A PV first read of the next superblock judged against the bounds
+       of the superblock still in its main pass, or of the previous
+       tile, gives a different validity.
+     - Each read carries its superblock and block index, and a beat of
+       the next tile waits at the opening until the lanes drain.
+     - Reconstruction lags and back-to-back tiles (tests ``lags`` and
+       ``tiles``).
+   * - R24
+     - medium
+     - Three lanes: the strip takes 12 positions in place of 8, which
+       adds a selection level on the 2,048-bit read bus, and the lane
+       count was to be chosen on the cell count alone.
+     - The plan gives the alignment's selection at both settings. The
+       trial synthesis records the alignment's cells and the worst
+       slack at both, and the layout at three lanes closes the stage.
+     - Trial synthesis and layout at three lanes (Run records, run 04
+       and after).
+   * - R25
+     - medium
+     - The superblock budget has no margin, and the largest
+       ``group_budget`` of 120 gives 8,128 cycles.
+     - 120 stays a legal setting for lower frame rates, and the host
+       loads 118 at 4K60 (Integration notes for ibc_search, section
+       Configuration). The 160 cycles of block and superblock changes
+       are measured, not derived.
+     - Cycles per superblock at a budget of 118, 7,818 at four lanes
+       (test ``workload``).
+   * - R26
+     - medium
+     - The 12-cycle PV latency has no slack, and a window write or a
+       queued best message ahead of the PV would make it 13.
+     - The PV first read has priority over every other window access
+       and the PV cost message over every best message.
+     - PV latency measured in every PV beat of the bench (tests
+       ``directed``, ``lags`` and ``workload``).
+   * - R27
+     - high
+     - A status word read within a few ``ring_clk`` cycles of a core
+       reset could show a mix of the old taken tag and FF hex. A host
+       that loads the tag after the one it reads then waits forever.
+     - The ring takes a new synchronized tag into the status only when
+       two successive samples agree, so every status word shows a tag
+       that the core held.
+     - Core reset in each ``ring_clk`` phase with a status load in
+       every ring cycle around it (test ``statusreset``).
 
 The review found these parts of the plan sound: the bank map, the 16 by
 16 tile that covers every group, the n - 5 delay and the wavefront for

@@ -174,6 +174,9 @@ acknowledged either way. At a tile start the core moves the pending
 configuration into the active one and the taken tag advances by one. The
 host must load tag k+1 only after the status word has returned tag k as
 taken (or FF for k+1 = 0 after a core reset), and only once for each tile.
+The status word never holds a mix of two tags, and a load captures a new
+taken tag from the fourth rising edge of ``ring_clk`` after the core
+changes it.
 
 Where requests meet
 -------------------

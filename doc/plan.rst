@@ -91,6 +91,29 @@ settles at least one core cycle before the synchronized request can
 enable the copy, and the Gray bits of the taken tag arrive well within
 one ``ring_clk`` period of each other.
 
+A tile start moves the Gray tag by one bit, but a core reset moves it
+from the code of the tag before the reset to 80 hex (FF in binary) at
+once, and a sample taken while those bits arrive can hold a mix of the
+two. The ring therefore keeps the last synchronized value in a register
+and passes a sample to the status tag register only when it equals the
+last one. Because the bits settle within the 1.0 ns bound, at most one
+sample around a change can be mixed, and two equal samples in a row are
+a tag that the core held. A load captures the value that the status tag
+register takes at the same edge. A new tag thus reaches the status word
+at the fourth rising edge of ``ring_clk`` after the change (the two
+synchronizer stages, the last-sample register and the load), one edge
+later than without the filter.
+
+A ring reset sets the status tag register to FF hex, the tag of a core
+after reset, which is the right value after a reset of both domains
+such as at power-up. For two cycles after the ring reset the
+synchronizer reads its own reset value, 0, which the core need not
+hold. Three settle flip-flops keep the filter closed until both samples
+come from the core, so a load shows FF at the first three edges after
+the reset and the core's tag from the fourth on. A host that shifts in
+a whole word (64 edges) after the reset before it loads never sees this
+FF.
+
 A transfer passes a two-stage synchronizer four times, twice on each
 clock, so it ends within about 7 ``ring_clk`` cycles of the load. This
 is far shorter than the 64 cycles needed to shift in the next word.
@@ -226,13 +249,79 @@ for ibc_search, section Configuration).
 Lanes
 -----
 
-The number of lanes is the parameter ``LANES`` of ``ibc_search``. Only 4
-is built in this release, and the figures on this page are for 4 lanes.
-Lane counts of 3 and 6 have separate group shapes that fit the read
-tile, but neither is built, and the specification gives the groups for 4
-lanes only. No shape for 5 lanes fits, so 5 is not offered. The review
-finding on group shapes is therefore closed for 4 lanes only (Design
-review of ibc_search, R7).
+The number of lanes is the parameter ``LANES`` of ``ibc_search``, and 3
+and 4 are built. Each lane scores one vector of a group per read, and
+every lane takes a fixed column offset in one shared strip, so no lane
+has a shifter of its own.
+
+====== ========================= ================== ==================
+LANES  Group                     Starts in each     Strip
+                                 8-column unit
+====== ========================= ================== ==================
+3      3 vectors in a row        0, 3 and 5         8 rows x 10 columns
+4      4 vectors in a row        0 and 4            8 rows x 11 columns
+====== ========================= ================== ==================
+
+A strip starts 0 to 5 columns and 0 to 3 rows into the 16 by 16 tile, so
+it fits at every start. With three lanes the vector at 5 mod 8 belongs
+to two groups, and is scored twice when both are read. Its home group,
+which holds a PV and gives the PV's lane, is the one that starts at 5
+(Specification of ibc_search, section Groups). Five lanes in a row would
+score 5 x 7,552 candidates, but at most 8 of every 10 distinct, which is
+no more distinct vectors than four lanes give, and 6 is not built.
+
+Schedule and budget. The number of reads does not depend on the lane
+count: 7,552 main-pass reads at a budget of 118 groups, 128 PV first
+reads, 128 window writes and up to 32 refresh reads, so a superblock
+still takes at most 8,000 cycles (see Throughput). Each lane scores one
+candidate in each main-pass read, 7,552 per superblock, against the
+minimum of 7,500 per lane, and the minimum counts these lane scores.
+With three lanes the superblock gets 22,656 scored candidates. A full
+8-column unit of three groups repeats one vector, so a list of 110
+pattern groups holds about 318 distinct vectors per 8x8 block, about
+20,350 per superblock, against at most 30,208 at four lanes. A pattern of
+``W`` groups spans ``8W/3`` columns with three lanes and ``4W`` with
+four, so ``pat_cols`` gives two thirds of the width in columns at three
+lanes. The host sets ``pat_cols`` and ``pat_rows`` for the lane count
+that the block is built with.
+
+``group_budget`` is clamped to 120, not 118, because a budget of 120 is
+a legal setting where the frame rate leaves time for it (7,680
+main-pass reads, 8,128 cycles a superblock). At 4K60 the host loads 118.
+
+Validity and compare. The validity unit gives one mask bit per lane
+from the group's start and the lane's offset, and the mask travels with
+the data to the compare. The rate term of a lane is taken against the
+predictor of the 8x8 block (its PV 0), whatever group the vector came
+from, and ``SAD16`` sums the four raw ``SAD8`` values before the one
+16x16 rate term is added. A vector scored twice therefore has the same
+cost both times. The compare takes the lowest cost of the valid lanes.
+All lanes of a read share ``dy``, and a lower lane has a lower ``dx``,
+so a tie within a read goes to the lower lane. The running best of each
+8x8 and 16x16 block is replaced only by a winner that is lower in cost,
+then in ``dy``, then in ``dx``, with both compared as signed values, so
+the order of reads never changes a result. A lane's ``dx`` is the group
+start plus its lane number.
+
+Each read carries its superblock and block index through the pipeline,
+and the validity of a PV first read is judged against the superblock
+of its own beat. A beat of the next tile waits at the superblock opening
+until the lanes have drained, so it is never judged against the bounds
+of the previous tile. The PV first read has priority over every other
+window access, and the PV cost message over every best message.
+
+Datapath band. The alignment cuts one strip of ``8 x (LANES + 7)``
+samples from the tile, and the lanes and the compare follow it in the
+band between the bank rows, from west to east. With three lanes the
+strip takes one of 12 positions (columns 0, 3 and 5, rows 0 to 3) in
+place of 8, a 12-to-1 selection of four levels in place of 8-to-1 of
+three, on 80 bits of output per row in place of 88. The trial synthesis
+records the alignment's cells at both settings, and the layout of the
+chosen setting closes the alignment stage at the slow corner. Three
+lanes take three quarters of the lane area.
+
+Trial synthesis sets the lane count (Run records, trial synthesis), at
+the setting whose cell count comes nearest the planned 50,000.
 
 Floorplan
 ---------

@@ -34,12 +34,33 @@ banks are single-ported, so a write takes a cycle from the reads.
 Groups
 ------
 
-With four lanes a group is the four vectors ``(d, dy)`` to ``(d+3, dy)``
-with ``d`` a multiple of 4. Lane ``l`` scores vector ``(d+l, dy)``. The
-group of a vector ``(dx, dy)`` starts at ``d = dx - (dx mod 4)``. For an 8x8
-block at ``(bx, by)``, a group's four references start at column
-``x = bx + d`` and row ``y = by + dy``; they fit in the tile read at row
-quad ``floor(y/4)`` and column group ``floor(x/8)``.
+A group is the set of ``LANES`` vectors that one window read scores, all
+with the same ``dy``. Lane ``l`` scores vector ``(d+l, dy)``, where ``d``
+is the group's start. Every vector ``(dx, dy)`` has one home group, whose
+start ``d`` follows from ``u = floor(dx/8)`` and ``s = dx mod 8``:
+
+====== ============================== ================================
+LANES  group starts (``d mod 8``)     home group of ``dx``
+====== ============================== ================================
+3      0, 3 and 5                     ``d = 8u`` for ``s <= 2``,
+                                      ``8u + 3`` for ``s = 3, 4``,
+                                      ``8u + 5`` for ``s >= 5``
+4      0 and 4                        ``d = dx - (dx mod 4)``
+====== ============================== ================================
+
+The groups of one 8-column unit are numbered ``3u``, ``3u+1`` and ``3u+2``
+with three lanes and ``2u`` and ``2u+1`` with four, in order of their
+start. Group number ``g`` therefore starts at ``8*floor(g/3)`` plus 0, 3
+or 5 for ``g mod 3`` (three lanes), or at ``4g`` (four lanes). With three
+lanes the groups starting at 3 and at 5 both hold the vector at 5, which
+is then scored twice when both are read. Group numbers wrap with the
+vectors, modulo 24,576 with three lanes and 16,384 with four.
+
+For an 8x8 block at ``(bx, by)``, a group's references start at column
+``x = bx + d`` and row ``y = by + dy``, and span ``LANES + 7`` columns and
+8 rows. They fit in the tile read at row quad ``floor(y/4)`` and column
+group ``floor(x/8)``. Other lane counts are not built, and elaborating
+the design with one stops with an error.
 
 Validity
 --------
@@ -137,10 +158,10 @@ in this order and cut to ``B = clamp(group_budget, 8, 120)`` entries:
    and 4j+3;
 2. with ``hash_en``: the group of each hash hit, for 8x8 blocks 4j to 4j+3
    in order, hits only;
-3. the pattern: with predictor ``P`` (PV 0 of block 4j), for row
-   ``m = 0 .. pat_rows-1`` and then column ``k = 0 .. pat_cols-1``, the
-   group starting at ``d = 4*(floor(P.dx/4) + k - floor(pat_cols/2))`` with
-   ``dy = P.dy + m - floor(pat_rows/2)``.
+3. the pattern: with predictor ``P`` (PV 0 of block 4j) and ``h`` the
+   number of its home group, for row ``m = 0 .. pat_rows-1`` and then
+   column ``k = 0 .. pat_cols-1``, group number
+   ``h + k - floor(pat_cols/2)`` with ``dy = P.dy + m - floor(pat_rows/2)``.
 
 A group may appear more than once. Every listed group is scored for each
 of the four 8x8 blocks, and a repeated group changes no result.
@@ -174,8 +195,8 @@ A PV beat is scored first on its own 8x8 block (the PV first read). Each
 16x16 block then needs ``4*B`` window reads. With ``B = 118`` a superblock
 takes ``16*(8 + 4*118) = 7680`` reads, 128 window writes and at most 32
 refresh reads, 7,840 cycles, which leaves 160 cycles of the 8,000 for
-block and superblock changes. It scores 30,208 candidates in the main
-passes, 7,552 for each lane.
+block and superblock changes. Its main passes make 7,552 reads, so each
+lane scores 7,552 candidates, whatever the number of lanes.
 
 PV latency
 ----------
@@ -209,10 +230,13 @@ transfer request. It leaves the shadow as it is, so that a transfer that
 the core has already seen reads a stable shadow, and it never creates an
 update. The core keeps running on its active and pending configuration.
 
-A core reset moves the Gray-coded taken tag by more than one step, so a
-status word that a load captures within a few ``ring_clk`` cycles of a
-core reset can show a mixed tag. Read the status again after the reset
-has ended.
+The taken tag crosses to the ring in Gray code, and a core reset moves
+it by more than one step at once. The ring therefore takes a new
+synchronized tag into the status only when it has read the same value in
+two successive ``ring_clk`` cycles. A status word then always holds a tag
+that the core has held (the tag before the reset or FF hex), never a mix
+of the two, and a new taken tag reaches the status one ``ring_clk`` cycle
+later than it would without this filter.
 
 Scan
 ----

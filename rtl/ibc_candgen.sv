@@ -1,6 +1,11 @@
 // Candidate scheduler
 
-module ibc_candgen (
+module ibc_candgen #(
+  parameter int LANES = 4,
+  // A column offset is the tile half and the step within it: 4 with four
+  // lanes, or one hot of 0, 3 and 5 with three.
+  localparam int COLUMN_OFFSET_BITS = (LANES == 3) ? 4 : 2
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -52,12 +57,12 @@ module ibc_candgen (
   output logic [5:0]         check_row,
   output logic [5:0]         check_column,
   output logic [3:0]         align_row_offset,
-  output logic [1:0]         align_column_offset,
+  output logic [COLUMN_OFFSET_BITS-1:0] align_column_offset,
   output logic               align_enable,
   output logic               lane_valid,
   output logic               lane_main,
   output logic [1:0]         lane_sub,
-  output logic [3:0][1:0][6:0] lane_distance_x,
+  output logic [LANES-1:0][1:0][6:0] lane_distance_x,
   output logic [1:0][6:0]    lane_distance_y,
   output logic               source_load,
   output logic [2:0]         source_select,
@@ -73,6 +78,13 @@ module ibc_candgen (
   input  logic               pv_dequeue,
   input  logic               best_free
 );
+
+  // Pattern offsets, one for each start within an 8-column unit
+  localparam int PATTERN_STARTS = (LANES == 3) ? 3 : 1;
+
+  if (LANES != 3 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "ibc_candgen: LANES = %0d is not built, only 3 and 4 are", LANES);
+  end
 
   localparam logic [1:0] PHASE_PV = 2'd0;
   localparam logic [1:0] PHASE_HASH = 2'd1;
@@ -126,6 +138,44 @@ module ibc_candgen (
     logic [17:0] difference;
     difference = add_tree(18'($signed(a)), ~18'($signed(b)), 1'b1);
     return difference[16:0];
+  endfunction
+
+  // Find the start of the home group of dx
+  // With three lanes the starts of an 8-column unit are 0, 3 and 5.
+  function automatic logic [15:0] home_group(input logic [15:0] dx);
+    if (LANES == 3) begin
+      return {dx[15:3], dx[2:0] >= 3'd5, (dx[2:0] == 3'd3) || (dx[2:0] == 3'd4), dx[2:0] >= 3'd3};
+    end
+    return {dx[15:2], 2'b00};
+  endfunction
+
+  // Number the home group of dx within its 8-column unit
+  function automatic int home_index(input logic [2:0] low);
+    if (LANES == 3) begin
+      return (low >= 3'd5) ? 2 : ((low >= 3'd3) ? 1 : 0);
+    end
+    return 0;
+  endfunction
+
+  // Step back from a three-lane home group by whole groups
+  // The result is the start of the first pattern group, counted from the
+  // start of the unit that holds the home group.
+  function automatic logic [8:0] pattern_left(input logic [3:0] back, input int home);
+    int unit;
+    int index;
+    unit = 0;
+    index = home;
+    for (int k = 0; k < 15; k++) begin
+      if (k < int'(back)) begin
+        if (index == 0) begin
+          index = 2;
+          unit = unit - 8;
+        end else begin
+          index = index - 1;
+        end
+      end
+    end
+    return 9'(unit + ((index == 2) ? 5 : 3 * index));
   endfunction
 
   // Tile and superblock sequence
@@ -226,6 +276,7 @@ module ibc_candgen (
   logic [15:0]              pattern_group_q;
   logic [15:0]              pattern_dy_q;
   logic [15:0]              pattern_start_q;
+  logic [8:0]               pattern_step;
   logic                     more_groups_q;
   logic [PARITY_COPIES-1:0] parity_copy_q;
   // Copies of the group and block events of the last edge: 0 and 1 pick the
@@ -261,7 +312,7 @@ module ibc_candgen (
   logic                     upcoming_parity;
   logic [2:0]               upcoming_parity_q;
   logic [31:0]              start_predictor_q;
-  logic [8:0]               pattern_left_q;
+  logic [9*PATTERN_STARTS-1:0] pattern_left_q;
   logic [8:0]               pattern_up_q;
   logic [15:0]              start_group_q;
   logic [15:0]              start_dy_q;
@@ -286,6 +337,7 @@ module ibc_candgen (
   // Read request
   logic [31:0]              pv_vector;
   logic [15:0]              pv_group;
+  logic [1:0]               pv_lane;
   logic [11:0]              main_block_x;
   logic [11:0]              main_block_y;
   logic [5:0]               pv_cg;
@@ -307,7 +359,7 @@ module ibc_candgen (
   logic [3:0][16:0]         rate_diff_q;
   logic [3:0]               rate_sign_q;
   logic [3:0][7:0]          rate_magnitude_q;
-  logic [3:0][1:0][6:0]     distance_x_q;
+  logic [LANES-1:0][1:0][6:0] distance_x_q;
   logic [1:0][6:0]          distance_y_q;
   logic [15:0]              stage1_dx_q;
   logic [15:0]              stage1_dy_q;
@@ -664,6 +716,11 @@ module ibc_candgen (
     hit_vector_q <= {high_vector[31:16], low_vector[15:0]};
   end
 
+  // Step the pattern by one group number
+  // Three-lane starts 0 and 3 step by 3 and 2 within the unit, and 5 steps by
+  // 3 into the next one.
+  assign pattern_step = (LANES == 3) ? (pattern_group_q[1] ? 9'd2 : 9'd3) : 9'd4;
+
   // Find the next group
   // Each wide field takes its own copy of the phase, which picks the entry of
   // the PV list, the next hit or the next pattern step.
@@ -676,8 +733,8 @@ module ibc_candgen (
       from_hit[c] = (phase_copy_q[c] == PHASE_HASH) & hit_found_q[c];
     end
     pattern_wrap = pattern_column_q + 5'd1 == cfg_pat_cols;
-    next_group = from_pv[0] ? {list_vector_q[15:2], 2'b00}
-               : (from_hit[0] ? {hit_vector_q[15:2], 2'b00} : pattern_group_q);
+    next_group = from_pv[0] ? home_group(list_vector_q[15:0])
+               : (from_hit[0] ? home_group(hit_vector_q[15:0]) : pattern_group_q);
     next_dy = from_pv[1] ? list_vector_q[31:16] : (from_hit[1] ? hit_vector_q[31:16] : pattern_dy_q);
     next_pattern_column = pattern_column_q;
     next_pattern_row = pattern_row_q;
@@ -691,7 +748,7 @@ module ibc_candgen (
         next_pattern_dy = add_small(pattern_dy_q, 9'd1);
       end else begin
         next_pattern_column = pattern_column_q + 5'd1;
-        next_pattern_group = add_small(pattern_group_q, 9'd4);
+        next_pattern_group = add_small(pattern_group_q, pattern_step);
       end
     end
     if (list_phase_q == PHASE_PV) begin
@@ -734,13 +791,34 @@ module ibc_candgen (
   assign upcoming_parity = upcoming_parity_q[0];
 
   always_ff @(posedge clk) begin
-    pattern_left_q <= -9'({cfg_pat_cols[4:1], 2'b00});
     pattern_up_q <= -9'(cfg_pat_rows[5:1]);
     start_predictor_q <= record_pv0_q[upcoming_parity][0];
-    start_group_q <= {start_predictor_q[15:2], 2'b00};
+    start_group_q <= home_group(start_predictor_q[15:0]);
     start_dy_q <= start_predictor_q[31:16];
-    start_pattern_group_q <= add_small({start_predictor_q[15:2], 2'b00}, pattern_left_q);
     start_pattern_dy_q <= add_small(start_predictor_q[31:16], pattern_up_q);
+  end
+
+  // Three lanes keep an offset for each home start of a unit. The predictor's
+  // home start picks one beside the predictor register, so that the sum has
+  // no select in front of it.
+  if (LANES == 3) begin : g_pattern_start3
+    logic [2:0] predictor_low;
+    logic [8:0] start_left_q;
+
+    assign predictor_low = record_pv0_q[upcoming_parity][0][2:0];
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 3; i++) begin
+        pattern_left_q[9 * i +: 9] <= pattern_left(cfg_pat_cols[4:1], i);
+      end
+      start_left_q <= pattern_left_q[9 * home_index(predictor_low) +: 9];
+      start_pattern_group_q <= add_small({start_predictor_q[15:3], 3'd0}, start_left_q);
+    end
+  end else begin : g_pattern_start4
+    always_ff @(posedge clk) begin
+      pattern_left_q <= -9'({cfg_pat_cols[4:1], 2'b00});
+      start_pattern_group_q <= add_small({start_predictor_q[15:2], 2'b00}, pattern_left_q);
+    end
   end
 
   // Issue a block's last read only with a result slot free, so that a stalled
@@ -841,10 +919,11 @@ module ibc_candgen (
   assign current_dy = group_taken_q[1] ? upcoming_dy_q : (block_taken_q[1] ? start_dy_q : group_dy_q);
 
   // Form the read request
-  // Blocks sit on 8-sample and groups on 4-sample columns, so the bank address
-  // bits need only short sums.
+  // Blocks sit on 8-sample columns and a group starts within its 8-column
+  // unit, so the bank address bits need only short sums.
   assign pv_vector = pv_high_q ? pv_data_q[63:32] : pv_data_q[31:0];
-  assign pv_group = {pv_vector[15:2], 2'b00};
+  assign pv_group = home_group(pv_vector[15:0]);
+  assign pv_lane = 2'(pv_vector[2:0] - pv_group[2:0]);
   assign pv_cg = pv_block_x_q[8:3] + pv_group[8:3];
   assign pv_rq = {pv_block_y_q[6:3] + pv_vector[22:19], pv_vector[18]};
 
@@ -863,7 +942,7 @@ module ibc_candgen (
 
   // Pack kind, PV, lane, group, dy, block, superblock, last
   assign request_carry = pv_read_q[3]
-    ? {1'b1, pv_second_q, pv_vector[1:0], pv_group, pv_vector[31:16], pv_block_q, pv_superblock_q, 1'b0}
+    ? {1'b1, pv_second_q, pv_lane, pv_group, pv_vector[31:16], pv_block_q, pv_superblock_q, 1'b0}
     : {1'b0, 1'b0, 2'd0, current_d, current_dy, record_block16_q[parity_copy_q[4]], group_sub_q,
        record_superblock_q[parity_copy_q[4]], last_read};
 
@@ -946,7 +1025,7 @@ module ibc_candgen (
       logic [7:0] size;
       size = rate_magnitude_q[2 * j + 1];
       distance_y_q[j] <= (size >= 8'd127) ? 7'd127 : size[6:0] + 7'(rate_sign_q[2 * j + 1]);
-      for (int l = 0; l < 4; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         logic signed [9:0] offset;
         logic [9:0] distance;
         offset = rate_sign_q[2 * j] ? $signed(10'(rate_magnitude_q[2 * j])) + 10'sd1 - 10'(l)
@@ -967,9 +1046,15 @@ module ibc_candgen (
 
   // Offsets of the strip in the tile
   // The block's own low bits are zero, so the position's low bits need no carry.
-  // The alignment registers its own copies of them in stages 2 and 3.
+  // The alignment registers its own copies of them in stages 2 and 3. A
+  // three-lane start is 0, 3 or 5, so one bit tells each.
   assign align_row_offset = {stage1_block_y_q[3] ^ stage1_dy_q[3], stage1_dy_q[2:0]};
-  assign align_column_offset = {stage1_block_x_q[3] ^ stage1_dx_q[3], stage1_dx_q[2]};
+
+  if (LANES == 3) begin : g_column_offset3
+    assign align_column_offset = {stage1_block_x_q[3] ^ stage1_dx_q[3], stage1_dx_q[2], stage1_dx_q[1], ~stage1_dx_q[0]};
+  end else begin : g_column_offset4
+    assign align_column_offset = {stage1_block_x_q[3] ^ stage1_dx_q[3], stage1_dx_q[2]};
+  end
   assign align_enable = stage_valid_q[3];
 
   // The source buffer registers the lanes' source block in stage 4.

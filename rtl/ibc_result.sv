@@ -27,6 +27,8 @@ module ibc_result #(
   output logic                   best_free
 );
 
+  // A lane sets the low 2 bits of dx, or the low 3 with three lanes.
+  localparam int LOW_BITS = (LANES == 3) ? 3 : 2;
   localparam int PV_DEPTH = 8;
   localparam logic [1:0] KIND_PV = 2'd0;
   localparam logic [1:0] KIND_BEST8 = 2'd1;
@@ -38,6 +40,10 @@ module ibc_result #(
   localparam int DATA_COPIES = 12;
   localparam int PORT_COPIES = DATA_COPIES + 2;
   localparam int SELECT_COPIES = 6;
+
+  if (LANES != 3 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "ibc_result: LANES = %0d is not built, only 3 and 4 are", LANES);
+  end
 
   // Trackers, entry 4 for 16x16
   // Entries 0 to 3 rotate with the main reads, so entry 0 always belongs to the
@@ -51,32 +57,34 @@ module ibc_result #(
   logic [LANES-1:0]         all_valid_q;
 
   // Lane winners of a main read, one stage before the trackers
+  // The lane fields hold the winner's low dx bits, and the group field the
+  // bits above them.
   logic                     rank_valid_q;
   logic                     rank_last_q;
   logic                     rank_sub3_q;
   logic [15:0]              rank_dy_q;
-  logic [13:0]              rank_group_q;
+  logic [15-LOW_BITS:0]     rank_group_q;
   logic [7:0]               rank_tag_q;
   logic [11:0]              rank_superblock_q;
   logic [3:0]               rank_block16_q;
   logic                     rank8_found_q;
-  logic [1:0]               rank8_lane_q;
+  logic [LOW_BITS-1:0]      rank8_lane_q;
   logic [16:0]              rank8_cost_q;
   logic [15:0]              rank8_sad_q;
   logic                     rank16_found_q;
-  logic [1:0]               rank16_lane_q;
+  logic [LOW_BITS-1:0]      rank16_lane_q;
   logic [16:0]              rank16_cost_q;
   logic [15:0]              rank16_sad_q;
 
   // Copies of the compared fields, so that each tracker compare steers half of
   // its tracker
   logic [15:0]              judge_dy_q;
-  logic [13:0]              judge_group_q;
+  logic [15-LOW_BITS:0]     judge_group_q;
   logic                     judge8_found_q;
-  logic [1:0]               judge8_lane_q;
+  logic [LOW_BITS-1:0]      judge8_lane_q;
   logic [16:0]              judge8_cost_q;
   logic                     judge16_found_q;
-  logic [1:0]               judge16_lane_q;
+  logic [LOW_BITS-1:0]      judge16_lane_q;
   logic [16:0]              judge16_cost_q;
 
   logic [4:0]               next_valid;
@@ -145,6 +153,10 @@ module ibc_result #(
   logic [95:0]              pv_head;
   logic [LANES-1:0]         lane_valid16;
   logic [LANES-1:0][15:0]   lane_dx;
+  logic [3:0]               pv_mask;
+  logic [3:0][15:0]         pv_dx;
+  logic [3:0][16:0]         pv_cost;
+  logic [3:0][13:0]         pv_sad;
 
   // Compare two words by a tree over bit pairs
   // Written out so that the compare stays five levels deep. Node j of step k
@@ -197,10 +209,17 @@ module ibc_result #(
 
   assign main_read = in_valid & ~in_pv_read;
 
-  // Groups start at a multiple of four, so each lane only sets the low bits.
+  // Set each lane's dx
+  // A group starts at a multiple of four, or at 0, 3 or 5 in its 8-column
+  // unit with three lanes. Its lanes stay in that unit, so each lane only
+  // sets the low bits.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_dx[l] = {in_group[15:2], 2'(l)};
+      if (LANES == 3) begin
+        lane_dx[l] = {in_group[15:3], in_group[2:0] + 3'(l)};
+      end else begin
+        lane_dx[l] = {in_group[15:2], 2'(l)};
+      end
     end
     lane_valid16 = in_mask & all_valid_q;
   end
@@ -219,23 +238,23 @@ module ibc_result #(
   always_ff @(posedge clk) begin
     logic [LANES-1:0] win8;
     logic [LANES-1:0] win16;
-    logic [1:0] lane8;
-    logic [1:0] lane16;
+    logic [LOW_BITS-1:0] lane8;
+    logic [LOW_BITS-1:0] lane16;
     logic [16:0] cost8;
     logic [15:0] sad8;
     logic [16:0] cost16;
     logic [15:0] sad16;
     win8 = winners(in_mask, in_cost8);
     win16 = winners(lane_valid16, in_cost16);
-    lane8 = 2'd0;
-    lane16 = 2'd0;
+    lane8 = '0;
+    lane16 = '0;
     cost8 = '0;
     sad8 = '0;
     cost16 = '0;
     sad16 = '0;
     for (int l = 0; l < LANES; l++) begin
-      lane8 = lane8 | (win8[l] ? 2'(l) : 2'd0);
-      lane16 = lane16 | (win16[l] ? 2'(l) : 2'd0);
+      lane8 = lane8 | (win8[l] ? lane_dx[l][LOW_BITS-1:0] : '0);
+      lane16 = lane16 | (win16[l] ? lane_dx[l][LOW_BITS-1:0] : '0);
       cost8 = cost8 | (win8[l] ? in_cost8[l] : 17'd0);
       sad8 = sad8 | (win8[l] ? 16'(in_sad8[l]) : 16'd0);
       cost16 = cost16 | (win16[l] ? in_cost16[l] : 17'd0);
@@ -244,7 +263,7 @@ module ibc_result #(
     rank_last_q <= in_last;
     rank_sub3_q <= in_block[1:0] == 2'd3;
     rank_dy_q <= in_dy;
-    rank_group_q <= in_group[15:2];
+    rank_group_q <= in_group[15:LOW_BITS];
     rank_tag_q <= tag;
     rank_superblock_q <= in_superblock;
     rank_block16_q <= in_block[5:2];
@@ -257,7 +276,7 @@ module ibc_result #(
     rank16_cost_q <= cost16;
     rank16_sad_q <= sad16;
     judge_dy_q <= in_dy;
-    judge_group_q <= in_group[15:2];
+    judge_group_q <= in_group[15:LOW_BITS];
     judge8_found_q <= in_mask != '0;
     judge8_lane_q <= lane8;
     judge8_cost_q <= cost8;
@@ -353,20 +372,34 @@ module ibc_result #(
     end
   end
 
+  // Widen the lanes to four for the PV pick, since the lane field can name four
+  always_comb begin
+    pv_mask = '0;
+    pv_dx = '0;
+    pv_cost = '0;
+    pv_sad = '0;
+    for (int l = 0; l < LANES; l++) begin
+      pv_mask[l] = in_mask[l];
+      pv_dx[l] = lane_dx[l];
+      pv_cost[l] = in_cost8[l];
+      pv_sad[l] = in_sad8[l];
+    end
+  end
+
   // Form the PV message
   always_comb begin
     logic valid;
-    valid = in_mask[in_lane];
+    valid = pv_mask[in_lane];
     pv_message[95:94] = KIND_PV;
     pv_message[93] = valid;
     pv_message[92] = in_pv;
     pv_message[91:84] = tag;
     pv_message[83:72] = in_superblock;
     pv_message[71:66] = in_block;
-    pv_message[65:50] = lane_dx[in_lane];
+    pv_message[65:50] = pv_dx[in_lane];
     pv_message[49:34] = in_dy;
-    pv_message[33:16] = valid ? 18'(in_cost8[in_lane]) : COST_NONE;
-    pv_message[15:0] = valid ? 16'(in_sad8[in_lane]) : 16'd0;
+    pv_message[33:16] = valid ? 18'(pv_cost[in_lane]) : COST_NONE;
+    pv_message[15:0] = valid ? 16'(pv_sad[in_lane]) : 16'd0;
   end
 
   assign pv_push = in_valid & in_pv_read;

@@ -49,6 +49,10 @@ module ibc_ring (
   logic            req_q;
   logic            ack_ring;
   logic [7:0]      taken_gray_ring;
+  logic [2:0]      taken_settle_q;
+  logic [7:0]      taken_gray_last_q;
+  logic [7:0]      taken_gray_steady;
+  logic [7:0]      taken_gray_status_q;
   logic [7:0]      taken_ring;
   logic            busy;
   logic            load_taken;
@@ -81,10 +85,32 @@ module ibc_ring (
     .q     (taken_gray_ring)
   );
 
-  // Convert the synchronized taken tag to binary
+  // Filter the synchronized taken tag
+  // A core reset moves the Gray tag by several bits at once, so one sample may
+  // hold a mix of the old and the new tag. A sample is taken only when it
+  // equals the one before, and a load captures it in that same cycle.
+  assign taken_gray_steady = (taken_settle_q[2] && taken_gray_ring == taken_gray_last_q)
+                           ? taken_gray_ring : taken_gray_status_q;
+
+  // The status shows FF after a ring reset, the tag of a core after reset,
+  // until two real samples agree. The synchronizer reads 0 for its first two
+  // cycles out of reset, and the settle bits keep that 0 out of the status.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      taken_settle_q <= '0;
+      taken_gray_last_q <= '0;
+      taken_gray_status_q <= TAKEN_RESET_GRAY;
+    end else begin
+      taken_settle_q <= {taken_settle_q[1:0], 1'b1};
+      taken_gray_last_q <= taken_gray_ring;
+      taken_gray_status_q <= taken_gray_steady;
+    end
+  end
+
+  // Convert the filtered taken tag to binary
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      taken_ring[i] = ^(taken_gray_ring >> i);
+      taken_ring[i] = ^(taken_gray_steady >> i);
     end
   end
 

@@ -31,6 +31,15 @@ module ibc_search #(
 );
 
   localparam int STRIP_COLUMNS = LANES + 7;
+  localparam int COLUMN_OFFSET_BITS = (LANES == 3) ? 4 : 2;
+
+  // Build only the group shapes that the tile read serves
+  // Some tools take $fatal at elaboration as a warning, so the branch also
+  // names a module that does not exist, which every tool must reject.
+  if (LANES != 3 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "ibc_search: LANES = %0d is not built, only 3 and 4 are", LANES);
+    ibc_lanes_not_built u_lanes_not_built ();
+  end
 
   // Resets
   logic                         core_rst_n;
@@ -117,12 +126,12 @@ module ibc_search #(
   logic [5:0]                   check_column;
   logic                         align_enable;
   logic [3:0]                   align_row_offset;
-  logic [1:0]                   align_column_offset;
+  logic [COLUMN_OFFSET_BITS-1:0] align_column_offset;
   logic [8*STRIP_COLUMNS*8-1:0] strip;
   logic                         lane_valid;
   logic                         lane_main;
   logic [1:0]                   lane_sub;
-  logic [3:0][1:0][6:0]         lane_distance_x;
+  logic [LANES-1:0][1:0][6:0]   lane_distance_x;
   logic [1:0][6:0]              lane_distance_y;
   logic [LANES-1:0][16:0]       cost8;
   logic [LANES-1:0][13:0]       sad8;
@@ -284,7 +293,9 @@ module ibc_search #(
   );
 
   // Scheduler
-  ibc_candgen u_candgen (
+  ibc_candgen #(
+    .LANES (LANES)
+  ) u_candgen (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),

@@ -18,6 +18,13 @@ module ibc_validity #(
 
   // Stages 5 to 8 only carry the mask to the compare.
   localparam int DELAY = 4;
+  // Lane 0 ends in the superblock column of x + 7. A four-lane start is a
+  // multiple of 4, which puts x + 4 in the same column.
+  localparam int FIRST_RIGHT = (LANES == 3) ? 7 : 4;
+
+  if (LANES != 3 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "ibc_validity: LANES = %0d is not built, only 3 and 4 are", LANES);
+  end
 
   logic signed [17:0]       tile_right_q;
   logic signed [17:0]       tile_bottom_q;
@@ -88,9 +95,10 @@ module ibc_validity #(
   end
 
   // Check bounds, find corner superblocks
-  // Positions are multiples of four, so a lane only sets the two low bits: the
-  // left corner is the same for all lanes, and lanes 1 to 3 end in the same
-  // superblock column and fit the tile together.
+  // Every lane of a group lies in the 8-column unit of its start, and a group
+  // starts at 0 or 4 in a unit, or at 0, 3 or 5 with three lanes. The left
+  // corner is therefore the same for all lanes, and the lanes after lane 0
+  // end in the same superblock column and fit the tile together.
   always_ff @(posedge clk) begin
     logic [11:0] y_bottom;
     logic [11:0] x_right0;
@@ -104,7 +112,7 @@ module ibc_validity #(
     bottom_q <= y_bottom[11:6];
     x_inside0 = (x_q >= 0) && (x_q <= tile_right_q);
     x_inside = (x_q >= 0) && (x_q < tile_right_q);
-    x_right0 = x_q[11:0] + 12'd4;
+    x_right0 = x_q[11:0] + 12'(FIRST_RIGHT);
     x_right = x_q[11:0] + 12'd8;
     left_q <= x_q[11:6];
     for (int l = 0; l < LANES; l++) begin
