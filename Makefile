@@ -31,6 +31,7 @@ TAP_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
 
 include tools/tools.mk
 include tools/checks.mk
+include flow/views.mk
 
 .PHONY: own-checks vt-mix lint synth equiv bench early-synth ci ci-signoff ci-synth ci-place ci-equiv ci-early ci-floorplan signoff clean
 
