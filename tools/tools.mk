@@ -36,6 +36,9 @@ lint-rtl:
 # Bench
 # Each entry of the bench's plusargs is one run, with the first clock's period last.
 BENCH_DIR ?= $(BUILD)/bench
+# The probe counts the candidates at the design's lanes, which the sign-off
+# bench can't bind to; IBC_LANES builds design and model at another count.
+BENCH_DEFINES ?= IBC_PROBE
 BENCH_TIMEOUT_S ?= 600
 
 bench-rtl: $(RTL_FILES) $(BENCH_FILES)
@@ -46,7 +49,7 @@ bench-rtl: $(RTL_FILES) $(BENCH_FILES)
 	    number=$$((number + 1)); log=$(BENCH_DIR)/run$$number.log; \
 	    echo "bench: run $$number, $$plusargs +period_ns=$(PERIOD_NS)"; \
 	    timeout $(BENCH_TIMEOUT_S) $(SIM) sim --seed 1 --top $(BENCH_TOP) -y tb/models +libext+.sv \
-	        $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+	        $(foreach define,$(BENCH_DEFINES),+define+$(define)) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 \
 	        || { tail -n 20 $$log; echo "bench: run $$number failed, see $$log"; exit 1; }; \
 	    tail -n 1 $$log | grep -qx 'BENCH PASS' \
 	        || { tail -n 20 $$log; echo "bench: run $$number did not end on BENCH PASS, see $$log"; exit 1; }; \
