@@ -64,7 +64,7 @@
       "+test=backpressure +seed=2",
       "+test=tiles +seed=3",
       "+test=ring +seed=4",
-      "+test=resets +seed=5"
+      "+test=resets,status +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

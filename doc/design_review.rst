@@ -286,7 +286,7 @@ contains it.
        two successive samples agree, so every status word shows a tag
        that the core held.
      - Core reset in each ``ring_clk`` phase with a status load in
-       every ring cycle around it (test ``statusreset``).
+       every ring cycle around it (test ``status``).
 
 The review found these parts of the plan sound: the bank map, the 16 by
 16 tile that covers every group, the n - 5 delay and the wavefront for

@@ -15,7 +15,10 @@ Runs
 
 The twelve runs below are those that the sign-off command builds with
 its simulator and repeats for coverage, mutants and the gate-level
-netlists. Together they take about 14 s of simulation.
+netlists. Together they take about 31 s of simulation. The bench and the
+design are built with three lanes, the design's default. Defining
+``IBC_LANES`` builds both at another lane count, and all twelve runs
+also pass at four lanes.
 
 ===================== =================================================================
 Run                   Cases
@@ -35,11 +38,14 @@ ring                  loads early, late and twice per tile, stale and early tags
                       while busy, ring reset and ring load in each cycle of a transfer
 resets                each reset alone in mid-traffic, both together, minimum lengths,
                       first access after reset, core reset then ring reset and back
+status                a core reset at 10 phases of ``ring_clk`` (assertion and release),
+                      with a status load in each ring cycle from 3 before to 12 after
+                      it, each taken tag checked to be one that the core held, then a
+                      host that follows the tag rule; run together with resets
 four more             backpressure, tiles, ring and resets with other seeds
 ===================== =================================================================
 
-Figures of the workload run, from the sign-off run that the README
-names:
+Figures of the workload run at three lanes:
 
 ======================== ======== ===================
 Figure                   Value    Limit
@@ -49,28 +55,36 @@ candidates per lane      7,552    at least 7,500
 PV latency               12       at most 12
 ======================== ======== ===================
 
-The candidate count is the model's count of valid 8x8 evaluations in
-the main passes of the measured superblocks. The bench does not see the
-lanes, so the figure rests on the RTL scoring each listed group, which
-the result messages confirm only where a candidate wins.
+The candidate count can be taken at two places. With ``IBC_PROBE``
+defined, a probe bound into the result unit counts the candidates that
+the design's lanes score and that are valid at the compare in the main
+passes, the bench asserts for every superblock that this count equals
+the model's, and the figure is the design's count. ``make bench`` runs
+all twelve runs so. The sign-off command's bench may not bind into the
+design, so its runs and the gate-level runs print the model's count,
+which the probe runs have shown equal to the design's in every
+superblock. The figure in the README comes from the sign-off run.
 
 Coverage and mutants
 --------------------
 
-Line and branch coverage of the RTL is 100% (1,266 lines, 398
-branches). Of the mutants that the sign-off command draws, 29 of 30 and
-19 of 20 in control logic are caught. Two survive, and no port can show
-either of them:
+Line and branch coverage and the mutant scores are those of the
+sign-off run that the README names. Two mutants survived the mutant
+run of the four-lane RTL, and no port showed either of them in the
+bench:
 
+* The parity copies of the scheduler not toggled at a block's end. This
+  mutant is proved equal to the design at the ports of the candidate
+  generator by k-induction at depth 4, with the window address compared
+  while a read is requested, and a second proof that the window then
+  gives its macros the same pins (``tests/mutant_parity_copy_proof.py``
+  on ``tests/cases/mutant_parity_copy.patch``). The proof holds with
+  ``scan_en`` low, as in the bench.
 * A clock gate of one source store word inverted. The word then takes
-  the same data half a cycle early, and both of its readers (the lanes,
-  through the bypass, and the hash lookup) never read it in that half
-  cycle.
-* The parity copies of the scheduler not toggled at a block's end. They
-  are stale only between a block's last read and the next block start,
-  when only PV reads are granted, and every start reloads them.
-
-These two reasons come from reading the RTL. No proof was run.
+  the same data half a cycle early. A monitor over all twelve runs saw
+  no read of any store word at its writing edge in more than 76,000
+  writes, and a bounded proof of that invariant held for 52 cycles, but
+  the unbounded proof ran out of time. The mutant stays a survivor.
 
 Own checks
 ----------
@@ -96,9 +110,11 @@ Vt mix            SLVT share of the instances in the final DEF         a limit o
 Not verified
 ------------
 
-Only four lanes are built, so the group shapes for three and six lanes
-are not tested. A ring reset during a transfer is followed by a reload
-of the same content, so the bench checks that the core never takes a
-mix, not which of the two updates it keeps. The status word read within
-a few ``ring_clk`` cycles of a core reset can show a mixed taken tag,
-because the reset moves the Gray-coded tag by more than one step.
+Six lanes are not built. The status run cannot make a simulator sample
+a mix of bits, so it gives the filter a tag that lives for less than one
+``ring_clk`` cycle in its place, and a separate run of the ring alone
+planted mixed samples. A ring reset during a transfer is followed by a
+reload of the same content, so the bench checks that the core never
+takes a mix, not which of the two updates it keeps. A load of tag 0
+that the ring accepts during a core reset was not exercised, since each
+such load found the ring busy.

@@ -1,7 +1,7 @@
 // IBC search engine
 
 module ibc_search #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

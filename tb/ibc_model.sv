@@ -2,7 +2,6 @@
 
 package ibc_model;
 
-  localparam int LANES = 4;
   localparam int BLOCKS = 64;
   localparam int BEATS = 128;
   localparam int ENTRIES = 2048;
@@ -15,6 +14,11 @@ package ibc_model;
   // Clear a bit to drop that contribution instead.
   localparam bit LIST_OUTSIDE_PVS = 1'b1;
   localparam bit LOOK_UP_OUTSIDE_BLOCKS = 1'b1;
+
+  // Counts of the design's lanes, filled by the bench's probe
+  // probe_lanes stays 0 where no probe is bound. Keys are {tag, superblock}.
+  int probe_lanes = 0;
+  int probe_candidates[int];
 
   typedef struct {
     int tag;
@@ -126,7 +130,7 @@ package ibc_model;
     return 8 * (4 * ((b >> 5) & 1) + 2 * ((b >> 3) & 1) + ((b >> 1) & 1));
   endfunction
 
-  class tile_model;
+  class tile_model #(int LANES = 4);
     config_t cfg;
     int width;
     int height;
@@ -186,6 +190,42 @@ package ibc_model;
       if (cfg.budget < 8) return 8;
       if (cfg.budget > 120) return 120;
       return cfg.budget;
+    endfunction
+
+    // Number the groups of each 8-column unit in order of their start
+    static function int group_count();
+      return (LANES == 3) ? 24576 : 16384;
+    endfunction
+
+    static function int home_group(int dx);
+      int u = dx >>> 3;
+      int s = dx & 7;
+      int g;
+      if (LANES == 3) g = 3 * u + ((s <= 2) ? 0 : (s <= 4) ? 1 : 2);
+      else g = dx >>> 2;
+      g = g % group_count();
+      return (g < 0) ? g + group_count() : g;
+    endfunction
+
+    static function int group_start(int g);
+      int offset[3] = '{0, 3, 5};
+      g = g % group_count();
+      if (g < 0) g += group_count();
+      if (LANES == 3) return wrap16(8 * (g / 3) + offset[g % 3]);
+      return wrap16(4 * g);
+    endfunction
+
+    static function int home_start(int dx);
+      return group_start(home_group(dx));
+    endfunction
+
+    // Check that every vector lies in the lanes of its home group
+    static function bit group_self_test();
+      for (int dx = -32768; dx < 32768; dx++) begin
+        int lane = wrap16(dx - home_start(dx));
+        if (lane < 0 || lane >= LANES) return 0;
+      end
+      return 1;
     endfunction
 
     // Apply the validity rules to one 8x8 candidate
@@ -361,18 +401,18 @@ package ibc_model;
         int b = 4 * j + i;
         if (!LIST_OUTSIDE_PVS && !inside_tile(block_x(n, b), block_y(n, b))) continue;
         for (int p = 0; p < 2; p++) begin
-          list_dx.push_back(wrap16(pv_dx[pv_index(n, b, p)] & -4));
+          list_dx.push_back(home_start(pv_dx[pv_index(n, b, p)]));
           list_dy.push_back(pv_dy[pv_index(n, b, p)]);
         end
       end
       for (int i = 0; i < 4; i++)
         if (hit_found[4 * j + i]) begin
-          list_dx.push_back(wrap16(hit_dx[4 * j + i] & -4));
+          list_dx.push_back(home_start(hit_dx[4 * j + i]));
           list_dy.push_back(hit_dy[4 * j + i]);
         end
       for (int m = 0; m < cfg.pat_rows; m++)
         for (int k = 0; k < cfg.pat_cols; k++) begin
-          list_dx.push_back(wrap16(4 * ((pdx >>> 2) + k - cfg.pat_cols / 2)));
+          list_dx.push_back(group_start(home_group(pdx) + k - cfg.pat_cols / 2));
           list_dy.push_back(wrap16(pdy + m - cfg.pat_rows / 2));
         end
       while (list_dx.size() > budget) begin

@@ -5,7 +5,9 @@
 import ibc_model::*;
 
 // Tile content and PVs
-class stimulus;
+class stimulus #(int LANES = 4);
+  typedef tile_model #(LANES) tile_t;
+
   localparam int GLYPHS = 8;
 
   longint unsigned state;
@@ -53,12 +55,12 @@ class stimulus;
     return (u & 1) | ((v & 1) << 1) | ((u & 2) << 1) | ((v & 2) << 2) | ((u & 4) << 2) | ((v & 4) << 3);
   endfunction
 
-  function void fill_noise(tile_model t);
+  function void fill_noise(tile_t t);
     foreach (t.rec[i]) t.rec[i] = draw();
     foreach (t.src[i]) t.src[i] = draw();
   endfunction
 
-  function void paint_glyph(tile_model t, bit to_source, int x, int y, int g);
+  function void paint_glyph(tile_t t, bit to_source, int x, int y, int g);
     for (int i = 0; i < 16; i++)
       for (int j = 0; j < 16; j++)
         if (y + i < 64 * t.height && x + j < t.stride) begin
@@ -67,7 +69,7 @@ class stimulus;
         end
   endfunction
 
-  function void paint_flat(tile_model t, bit to_source, int x, int y, int value);
+  function void paint_flat(tile_t t, bit to_source, int x, int y, int value);
     for (int i = 0; i < 16; i++)
       for (int j = 0; j < 16; j++)
         if (y + i < 64 * t.height && x + j < t.stride) begin
@@ -77,7 +79,7 @@ class stimulus;
   endfunction
 
   // Copy a 16x16 region of the reconstruction into the source with a little noise
-  function void paint_copy(tile_model t, int x, int y, int dx, int dy, int noise);
+  function void paint_copy(tile_t t, int x, int y, int dx, int dy, int noise);
     for (int i = 0; i < 16; i++)
       for (int j = 0; j < 16; j++) begin
         int sx = x + dx + j;
@@ -91,12 +93,12 @@ class stimulus;
       end
   endfunction
 
-  function void set_pv(tile_model t, int n, int b, int p, int dx, int dy);
+  function void set_pv(tile_t t, int n, int b, int p, int dx, int dy);
     t.pv_dx[t.pv_index(n, b, p)] = wrap16(dx);
     t.pv_dy[t.pv_index(n, b, p)] = wrap16(dy);
   endfunction
 
-  function bit random_valid(tile_model t, int n, int b, output int dx, output int dy);
+  function bit random_valid(tile_t t, int n, int b, output int dx, output int dy);
     int bx = t.block_x(n, b);
     int by = t.block_y(n, b);
     int x_low = (bx > 560) ? bx - 560 : 0;
@@ -115,7 +117,7 @@ class stimulus;
   endfunction
 
   // Choose a vector near a superblock edge, where the validity rules change
-  function void edge_vector(tile_model t, int n, int b, output int dx, output int dy);
+  function void edge_vector(tile_t t, int n, int b, output int dx, output int dy);
     int r = n / t.width;
     int c = n % t.width;
     int x = 64 * pick((c > 8) ? c - 8 : 0, c) + pick(-9, 9);
@@ -131,7 +133,7 @@ class stimulus;
   endfunction
 
   // Fill a tile with screen content and PVs of every kind
-  function void fill_screen(tile_model t, int glyph_percent, int flat_percent, int copy_percent);
+  function void fill_screen(tile_t t, int glyph_percent, int flat_percent, int copy_percent);
     int cells_x = t.stride / 16;
     int cells_y = 4 * t.height;
     int copy_dx[] = new[cells_x * cells_y];
@@ -195,16 +197,16 @@ class stimulus;
         end
   endfunction
 
-  function tile_model make_tile(int cols8, int rows8, int lambda, int pat_cols, int pat_rows, int budget,
-                                bit hash_en);
-    tile_model t = new(make_config(cols8, rows8, lambda, pat_cols, pat_rows, budget, hash_en));
+  function tile_t make_tile(int cols8, int rows8, int lambda, int pat_cols, int pat_rows, int budget,
+                            bit hash_en);
+    tile_t t = new(make_config(cols8, rows8, lambda, pat_cols, pat_rows, budget, hash_en));
     fill_screen(t, 20, 6, 45);
     return t;
   endfunction
 
   // Workload: every scored candidate of row 1 lies in the above row
-  function tile_model make_workload_tile();
-    tile_model t = new(make_config(40, 16, 4, 10, 11, 118, 1));
+  function tile_t make_workload_tile();
+    tile_t t = new(make_config(40, 16, 4, 10, 11, 118, 1));
     fill_noise(t);
     for (int c = 0; c < 5; c++)
       for (int cy = 0; cy < 4; cy++)
@@ -238,8 +240,8 @@ class stimulus;
     return t;
   endfunction
 
-  function tile_model directed_far_tile(int cols8);
-    tile_model t = make_tile(cols8, 17, 3, 0, 0, 8, 1);
+  function tile_t directed_far_tile(int cols8);
+    tile_t t = make_tile(cols8, 17, 3, 0, 0, 8, 1);
     int w = t.width;
     // Block (448, 128)
     set_pv(t, 2 * w + 7, 0, 0, -448, -68);
@@ -254,8 +256,8 @@ class stimulus;
     return t;
   endfunction
 
-  function tile_model directed_rate_tile();
-    tile_model t = new(make_config(40, 16, 4, 2, 2, 12, 1));
+  function tile_t directed_rate_tile();
+    tile_t t = new(make_config(40, 16, 4, 2, 2, 12, 1));
     int n = 9;
     int bx = 256;
     int by = 64;
@@ -311,8 +313,8 @@ class stimulus;
   endfunction
 
   // Only the outside half of a straddling 16x16 block copies the reconstruction exactly
-  function tile_model directed_edge_tile();
-    tile_model t = make_tile(37, 16, 3, 1, 1, 12, 1);
+  function tile_t directed_edge_tile();
+    tile_t t = make_tile(37, 16, 3, 1, 1, 12, 1);
     for (int i = 0; i < 16; i++)
       for (int j = 0; j < 16; j++) t.rec[(16 + i) * t.stride + 160 + j] = draw();
     for (int i = 0; i < 16; i++)
@@ -325,7 +327,7 @@ class stimulus;
   endfunction
 
   // Give every block random valid PVs where it has any
-  function void fill_valid_pvs(tile_model t);
+  function void fill_valid_pvs(tile_t t);
     for (int n = 0; n < t.superblocks(); n++)
       for (int b = 0; b < BLOCKS; b++)
         for (int p = 0; p < 2; p++) begin
@@ -338,8 +340,8 @@ class stimulus;
   // Flat content at lambda 0, where every valid candidate costs 0 and only the
   // order by dy and then dx decides. Row 0 of each pattern lies one row above
   // every PV, so its four groups tie for each 16x16 block of row 1.
-  function tile_model directed_flat_tile();
-    tile_model t = new(make_config(32, 16, 0, 4, 2, 16, 0));
+  function tile_t directed_flat_tile();
+    tile_t t = new(make_config(32, 16, 0, 4, 2, 16, 0));
 
     // Flatten both images
     foreach (t.rec[i]) t.rec[i] = 100;
@@ -362,11 +364,12 @@ class stimulus;
   endfunction
 
   // A ramp of one level a column under a flat source block lowers SAD8 by 64
-  // for each column that the rate term adds, so at lambda 64 the PV groups of
-  // block (272, 64) at dx -256 and then -260 cost the same with different SADs.
-  // The two dx values differ first in bits 9:8.
-  function tile_model directed_tie_tile();
-    tile_model t = new(make_config(40, 16, 64, 0, 0, 8, 0));
+  // for each column that the rate term adds, so at lambda 64 every lane of the
+  // PV groups of block (272, 64) at dx -256 and -260 costs the same with its
+  // own SAD, and the lowest dx of the group of -260 wins. The two groups differ
+  // first in bits 9:8.
+  function tile_t directed_tie_tile();
+    tile_t t = new(make_config(40, 16, 64, 0, 0, 8, 0));
     int n = 9;
     fill_noise(t);
     fill_valid_pvs(t);
@@ -390,7 +393,7 @@ class stimulus;
   endfunction
 
   // Copy an 8x8 block of the reconstruction into the source
-  function void copy_block(tile_model t, int x, int y, int from_x, int from_y, bit flip);
+  function void copy_block(tile_t t, int x, int y, int from_x, int from_y, bit flip);
     for (int i = 0; i < 8; i++)
       for (int j = 0; j < 8; j++)
         t.src[(y + i) * t.stride + x + j] = t.rec[(from_y + i) * t.stride + from_x + j];
@@ -402,8 +405,8 @@ class stimulus;
   // vectors, and budget 12 ends its list right after them. Block 9 copies the
   // four before them with bit 3 of sample (2, 4) flipped, which no lookup may
   // find.
-  function tile_model directed_hash_tile();
-    tile_model t = new(make_config(48, 16, 2, 2, 1, 12, 1));
+  function tile_t directed_hash_tile();
+    tile_t t = new(make_config(48, 16, 2, 2, 1, 12, 1));
     int n = 9;
     int sx = t.block_x(n, 0);
     int sy = t.block_y(n, 0);
@@ -422,7 +425,60 @@ class stimulus;
   endfunction
 endclass
 
+// Candidate probe
+// It counts, for each superblock, the lanes that are valid at the compare of
+// a main read. It reaches inside the design, so it is built only when
+// IBC_PROBE is defined, and a netlist has no result unit to bind it to.
+`ifdef IBC_PROBE
+module ibc_candidate_probe #(
+  parameter int LANES = 4
+) (
+  input logic             clk,
+  input logic             rst_n,
+  input logic             in_valid,
+  input logic             in_pv_read,
+  input logic [LANES-1:0] in_mask,
+  input logic [11:0]      in_superblock,
+  input logic [7:0]       tag
+);
+
+  initial probe_lanes = LANES;
+
+  always @(posedge clk)
+    if (rst_n === 1'b1 && in_valid === 1'b1 && in_pv_read === 1'b0) begin
+      int key;
+      key = {tag, in_superblock};
+      if (!probe_candidates.exists(key)) probe_candidates[key] = 0;
+      probe_candidates[key] += $countones(in_mask);
+    end
+
+endmodule
+
+bind ibc_result ibc_candidate_probe #(
+  .LANES (LANES)
+) u_candidate_probe (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .in_valid      (in_valid),
+  .in_pv_read    (in_pv_read),
+  .in_mask       (in_mask),
+  .in_superblock (in_superblock),
+  .tag           (tag)
+);
+`endif
+
 module ibc_search_tb;
+
+  // Lanes of the design and the model
+  // Define IBC_LANES to build both at another lane count. Without it the
+  // design keeps its default, because a netlist has no parameters.
+`ifdef IBC_LANES
+  localparam int LANES = `IBC_LANES;
+`else
+  localparam int LANES = 3;
+`endif
+
+  typedef tile_model #(LANES) tile_t;
 
   localparam int MAX_ERRORS = 20;
   localparam int HANG_CYCLES = 40000;
@@ -445,6 +501,8 @@ module ibc_search_tb;
   localparam int RING_CLEARED = 2;
 
   // Run settings
+  string test_list;
+  string tests[$];
   string test_name;
   int seed;
   real clk_period;
@@ -480,7 +538,13 @@ module ibc_search_tb;
   wire ring_out;
   wire [7:0] scan_out;
 
+`ifdef IBC_LANES
+  ibc_search #(
+    .LANES (LANES)
+  ) dut (
+`else
   ibc_search dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .rec_valid  (rec_valid),
@@ -539,10 +603,10 @@ module ibc_search_tb;
       $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
-  stimulus gen;
+  stimulus #(LANES) gen;
 
   // Session state
-  tile_model tiles[$];
+  tile_t tiles[$];
   int tile_lag[$];
   int tile_lag_step[$];
   int tile_mode[$];
@@ -562,6 +626,7 @@ module ibc_search_tb;
   message_t best_expected[$];
   longint pv_accept_cycle[$];
   longint sb_done_cycle[$];
+  int sb_candidates[$];
   int pv_seen = 0;
   int best_seen = 0;
   int sb_done = 0;
@@ -596,6 +661,8 @@ module ibc_search_tb;
   int ring_high_edges = 0;
   bit ring_in_reset = 0;
   int ring_reset_count = 0;
+  real last_clk_rise = 0.0;
+  real last_ring_rise = 0.0;
 
   // Ring host state
   int ring_content = 0;
@@ -604,7 +671,19 @@ module ibc_search_tb;
 
   // Clocks
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+
+    // Split the tests; the first one names the seed and the clocks
+    begin
+      int start = 0;
+      for (int i = 0; i <= test_list.len(); i++)
+        if (i == test_list.len() || test_list[i] == ",") begin
+          tests.push_back(test_list.substr(start, i - 1));
+          start = i + 1;
+        end
+    end
+    test_name = tests[0];
+
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 3000000;
@@ -644,6 +723,7 @@ module ibc_search_tb;
   // Count cycles and track the core reset
   always @(posedge clk) begin
     cycle = cycle + 1;
+    last_clk_rise = $realtime;
     if (rst_n === 1'b0) begin
       core_high_edges = 0;
       core_low_edges++;
@@ -706,6 +786,7 @@ module ibc_search_tb;
       fail("ring_out high in ring reset");
 
   always @(posedge ring_clk) begin
+    last_ring_rise = $realtime;
     if (ring_rst_n === 1'b0) begin
       ring_high_edges = 0;
       ring_low_edges++;
@@ -769,6 +850,21 @@ module ibc_search_tb;
     pv_beats++;
   endfunction
 
+  // Compare the design's candidate count of a finished superblock with the model's
+  function automatic void check_candidates(message_t last);
+    int key = {last.tag[7:0], last.sb[11:0]};
+    int scored = probe_candidates.exists(key) ? probe_candidates[key] : 0;
+    int expected = -1;
+    for (int i = 0; i < tiles.size(); i++)
+      if (sb_done >= tile_first_sb[i] && sb_done < tile_first_sb[i] + tiles[i].superblocks())
+        expected = tiles[i].candidates[last.sb];
+    probe_candidates.delete(key);
+    sb_candidates.push_back((probe_lanes == 0) ? expected : scored);
+    if (probe_lanes != 0 && scored != expected)
+      fail($sformatf("tag %0d sb %0d: the lanes scored %0d valid candidates, the model %0d",
+                     last.tag, last.sb, scored, expected));
+  endfunction
+
   // Compare one result message with the model
   function automatic void receive(logic [95:0] data, longint offered);
     message_t got = unpack_message(data);
@@ -807,6 +903,7 @@ module ibc_search_tb;
       if (pack_message(want) !== data)
         fail($sformatf("best message %0d\n  expected %s\n  got      %s", best_seen - 1, describe(want), describe(got)));
       if (want.kind == 2 && want.block == 60) begin
+        check_candidates(want);
         sb_done_cycle.push_back(cycle);
         sb_done++;
         for (int i = 0; i < tiles.size(); i++)
@@ -1129,6 +1226,7 @@ module ibc_search_tb;
     @(negedge clk);
     pv_expected.delete();
     best_expected.delete();
+    probe_candidates.delete();
     tile_count = 0;
     taken_floor = 255;
     if (ring_content == RING_STATUS) ring_content = RING_UNKNOWN;
@@ -1196,6 +1294,7 @@ module ibc_search_tb;
     best_expected.delete();
     pv_accept_cycle.delete();
     sb_done_cycle.delete();
+    sb_candidates.delete();
     session_sbs = 0;
     pv_seen = 0;
     best_seen = 0;
@@ -1214,7 +1313,7 @@ module ibc_search_tb;
     ready_low = 0;
   endtask
 
-  function automatic void add_tile(tile_model t, int lag = 0, int lag_step = 0, int mode = LOAD_EARLY,
+  function automatic void add_tile(tile_t t, int lag = 0, int lag_step = 0, int mode = LOAD_EARLY,
                                    int extra = EXTRA_NONE, int reset_offset = -1, int load_delay = 0);
     t.cfg.tag = tile_count & 255;
     tile_count++;
@@ -1283,7 +1382,7 @@ module ibc_search_tb;
 
   // Cases
   task automatic case_workload();
-    tile_model t = gen.make_workload_tile();
+    tile_t t = gen.make_workload_tile();
     int measured = 0;
     longint candidates = 0;
     int hit_count = 0;
@@ -1291,18 +1390,22 @@ module ibc_search_tb;
     new_session();
     add_tile(t);
     run_session("workload: 5x2 superblocks of screen content, budget 118, 10x11 pattern, hash on");
-    for (int n = 5; n < 10; n++) begin
-      candidates += t.candidates[n];
-      hit_count += t.hits[n];
-      measured++;
-    end
     if (sb_done_cycle.size() < 10) begin
       fail("workload: not every superblock completed");
       return;
     end
+    for (int n = 5; n < 10; n++) begin
+      candidates += sb_candidates[n];
+      hit_count += t.hits[n];
+      measured++;
+    end
     worst = (latency_max[0] > latency_max[1]) ? latency_max[0] : latency_max[1];
     $display("  measured superblocks 5 to 9: %0d hash hits, superblock ends at cycles %0d to %0d",
              hit_count, sb_done_cycle[4], sb_done_cycle[9]);
+    if (probe_lanes == 0)
+      $display("  the lanes are not probed in this build, so sb_candidates is the model's count");
+    else
+      $display("  sb_candidates counts the lanes that the design scored and found valid");
     $display("FIGURE sb_cycles %0d", (sb_done_cycle[9] - sb_done_cycle[4] + measured / 2) / measured);
     $display("FIGURE sb_candidates %0d", (candidates + measured / 2) / measured);
     $display("FIGURE lanes %0d", LANES);
@@ -1352,29 +1455,30 @@ module ibc_search_tb;
     run_session("back-to-back tiles, lags 0 to 5, early and late loads");
   endtask
 
-  function automatic void expect_valid(tile_model t, int x, int y, int dx, int dy, bit want);
+  function automatic void expect_valid(tile_t t, int x, int y, int dx, int dy, bit want);
     int n = (y / 64) * t.width + x / 64;
     bit got = t.valid(n, x, y, dx, dy);
     $display("  block (%0d, %0d) vector (%0d, %0d): %s", x, y, dx, dy, got ? "valid" : "dropped");
     if (got != want) fail("model disagrees with the directed case");
   endfunction
 
-  function automatic void expect_best8(tile_model t, int n, int b, int dx, int dy);
+  function automatic void expect_best8(tile_t t, int n, int b, int dx, int dy);
     message_t m = t.best_messages[80 * n + 5 * (b / 4) + b % 4];
     $display("  sb %0d block %0d: best (%0d, %0d) valid %0d SAD %0d", n, b, m.dx, m.dy, m.valid, m.sad);
     if (!m.valid || m.dx != dx || m.dy != dy) fail("model misses the vector of the directed case");
   endfunction
 
   // Check that the model finds an exact copy for a 16x16 block
-  function automatic void expect_copy(tile_model t, int n, int j, int dx, int dy);
+  function automatic void expect_copy(tile_t t, int n, int j, int dx, int dy);
     message_t m = t.best_messages[80 * n + 5 * j + 4];
     $display("  sb %0d 16x16 block %0d: best (%0d, %0d) valid %0d SAD16 %0d", n, j, m.dx, m.dy, m.valid, m.sad);
     if (!m.valid || m.dx != dx || m.dy != dy || m.sad != 0) fail("model misses the exact copy of the directed case");
   endfunction
 
   task automatic case_directed();
-    tile_model t;
+    tile_t t;
     message_t m;
+    int tie_dx;
 
     new_session();
     t = gen.directed_far_tile(64);
@@ -1413,15 +1517,17 @@ module ibc_search_tb;
     for (int n = 5; n < 8; n++) begin
       int pdx = t.pv_dx[t.pv_index(n, 0, 0)];
       int pdy = t.pv_dy[t.pv_index(n, 0, 0)];
-      expect_copy(t, n, 0, 4 * ((pdx >>> 2) - 2), pdy - 1);
+      expect_copy(t, n, 0, t.group_start(t.home_group(pdx) - 2), pdy - 1);
     end
 
-    // Check that the tie goes to the lower dx with its own SAD
+    // Check that the tie goes to the lowest dx with its own SAD
     t = gen.directed_tie_tile();
     add_tile(t);
-    expect_best8(t, 9, 4, -260, -64);
+    tie_dx = t.home_start(-260);
+    expect_best8(t, 9, 4, tie_dx, -64);
     m = t.best_messages[80 * 9 + 5];
-    if (m.cost != 20576 || m.sad != 11168) fail("model does not tie the PV groups of the directed case");
+    if (m.cost != 20576 || m.sad != 16000 - 8 * (8 * (332 + tie_dx) + 28))
+      fail("model does not tie the PV groups of the directed case");
 
     // Check the exact copies and the near copies
     t = gen.directed_hash_tile();
@@ -1435,7 +1541,7 @@ module ibc_search_tb;
   endtask
 
   task automatic case_lags();
-    tile_model t;
+    tile_t t;
     int cols[4] = '{5, 13, 24, 29};
     int rows[4] = '{12, 8, 16, 15};
 
@@ -1563,6 +1669,367 @@ module ibc_search_tb;
     run_session("after a ring reset and then a core reset");
   endtask
 
+  // Status word around a core reset
+  // A simulated synchronizer never samples a mix of bits, so this test makes
+  // the one hazard that shows without metastability, a taken tag that lives
+  // for less than one ring_clk cycle. Tile 0 is taken long before each reset.
+  // Tile 1 gets its last source beat four to five clk cycles before the reset,
+  // so if it opens at all it holds the taken tag for at most eight clk cycles,
+  // and the ring must never take that tag into the status. Every status word
+  // of this test therefore shows tag 0 or FF.
+  localparam int STATUS_PHASES = 10;
+  localparam int STATUS_FIRST_OFFSET = -3;
+  localparam int STATUS_OFFSETS = 16;
+  localparam int STATUS_LEAD = 4;
+  localparam int STATUS_POLLS = 10;
+  localparam int STATUS_NO_LATE_RELEASE = -100;
+
+  int status_words = 0;
+  int status_taken[STATUS_PHASES][STATUS_OFFSETS];
+  bit status_captured[STATUS_PHASES][STATUS_OFFSETS];
+  int status_release_bins[STATUS_PHASES];
+  int status_ignored = 0;
+  int status_early_opens = 0;
+  int status_late_beats = 0;
+  int status_resets = 0;
+  bit capture_pending = 0;
+  int capture_phase = 0;
+  int capture_offset = 0;
+  bit release_pending = 0;
+  int release_offset = 0;
+  int release_bin = 0;
+  bit streams_done = 0;
+
+  // Tell the phase of ring_clk in tenths of its period
+  function automatic int ring_phase_bin();
+    int bin = int'($floor(STATUS_PHASES * ($realtime - last_ring_rise) / ring_period));
+    return (bin < 0) ? 0 : (bin >= STATUS_PHASES) ? STATUS_PHASES - 1 : bin;
+  endfunction
+
+  // Choose an instant in a phase bin after a ring_clk edge, away from the clk edges
+  function automatic real status_instant(real ring_edge, int bin);
+    real width = ring_period / STATUS_PHASES;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      real instant = ring_edge + width * (bin + 0.05 + 0.9 * real'(draw(phase_state) % 1000) / 1000.0);
+      real into = (instant - last_clk_rise) / clk_period;
+      into = into - $floor(into);
+      if (into > 0.15 && into < 0.85) return instant;
+    end
+    return ring_edge + width * (bin + 0.5);
+  endfunction
+
+  function automatic void check_status_word(logic [63:0] status, string where);
+    status_words++;
+    if (status[63:9] !== '0)
+      fail($sformatf("%s: status word %h has bits above the busy bit", where, status));
+    if (status[7:0] !== 8'h00 && status[7:0] !== 8'hFF)
+      fail($sformatf("%s: status word %h shows tag %0d taken, but the core held only tag 0 and FF for a ring_clk cycle or more",
+                     where, status, status[7:0]));
+  endfunction
+
+  // Record the taken tag of a status word loaded around a reset
+  function automatic string note_capture(logic [8:0] head, string where);
+    if (!capture_pending) return where;
+    status_taken[capture_phase][capture_offset - STATUS_FIRST_OFFSET] = int'(head[7:0]);
+    status_captured[capture_phase][capture_offset - STATUS_FIRST_OFFSET] = 1;
+    capture_pending = 0;
+    return $sformatf("status loaded at offset %0d from a reset at phase %0d", capture_offset, capture_phase);
+  endfunction
+
+  // Shift out the taken tag and the busy bit
+  task automatic status_peek(output logic [8:0] head);
+    for (int i = 0; i < 9; i++) begin
+      ring_in = 1'b0;
+      ring_shift = 1'b1;
+      @(negedge ring_clk);
+      head[i] = ring_out;
+      ring_step();
+    end
+    ring_shift = 1'b0;
+  endtask
+
+  // Shift a word in behind the rest of the status word, then load it if asked
+  task automatic status_finish(logic [63:0] word, bit load, inout logic [63:0] status);
+    for (int i = 0; i < 64; i++) begin
+      ring_in = word[i];
+      ring_shift = 1'b1;
+      @(negedge ring_clk);
+      if (i < 55) status[9 + i] = ring_out;
+      ring_step();
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    if (load) begin
+      ring_load = 1'b1;
+      ring_step();
+      ring_load = 1'b0;
+    end
+  endtask
+
+  task automatic status_release();
+    status_release_bins[ring_phase_bin()]++;
+    rst_n = 1'b1;
+  endtask
+
+  // Release a long core reset some ring_clk cycles from the host's load of tile 0
+  // The load comes at the 65th rising edge after the host chose the word.
+  task automatic status_release_late(int offset, int bin);
+    real instant;
+    repeat (65 + offset) @(posedge ring_clk);
+    instant = status_instant($realtime, bin);
+    #(instant - $realtime);
+    status_release();
+  endtask
+
+  // Load tiles 0 and 1 by the host rule
+  // A status word begins with its taken tag and busy bit, so the host reads
+  // those before it chooses the word that it shifts in behind them. It loads a
+  // tile only after a status word has shown the previous tag taken, and loads
+  // it again when the next status word shows that the load was ignored.
+  task automatic status_host();
+    logic [63:0] words[2];
+    logic [63:0] status;
+    logic [8:0] head;
+    bit config_loaded = 0;
+    int k = 0;
+    int polls = 0;
+    string where;
+    words[0] = pack_config(tiles[0].cfg);
+    words[1] = pack_config(tiles[1].cfg);
+    forever begin
+      bit load_config;
+      status_peek(head);
+      status = {55'b0, head};
+      where = note_capture(head, $sformatf("host loading tile %0d", k));
+      if (config_loaded) begin
+        if (head[8] === 1'b0) begin
+          k++;
+          polls = 0;
+        end else
+          status_ignored++;
+      end
+      if (k == 2) begin
+        status_finish(dummy_word(0), 0, status);
+        check_status_word(status, where);
+        break;
+      end
+      load_config = int'(head[7:0]) == ((k == 0) ? 255 : k - 1);
+      if (load_config && k == 0 && release_pending) begin
+        release_pending = 0;
+        fork
+          status_release_late(release_offset, release_bin);
+        join_none
+      end
+      if (load_config && tile_config_time[k] < 0.0) tile_config_time[k] = $realtime;
+      status_finish(load_config ? words[k] : dummy_word(0), 1, status);
+      check_status_word(status, where);
+      config_loaded = load_config;
+      if (++polls > STATUS_POLLS) begin
+        fail($sformatf("host read %0d status words without loading tile %0d", STATUS_POLLS, k));
+        break;
+      end
+    end
+    if (release_pending) begin
+      release_pending = 0;
+      status_release();
+    end
+  endtask
+
+  task automatic status_streams();
+    fork
+      begin
+        clk_step();
+        for (int k = 0; k < BEATS && !abort; k++) send_source(tiles[0].image_word(1, 0, k), k == 0);
+        for (int k = 0; k < BEATS - 1 && !abort; k++) send_source(tiles[1].image_word(1, 0, k), k == 0);
+        src_valid = 1'b0;
+      end
+      begin
+        clk_step();
+        for (int t = 0; t < 2; t++)
+          for (int b = 0; b < BLOCKS && !abort; b++) send_pv(tiles[t].pv_word(0, b));
+        pv_valid = 1'b0;
+      end
+      begin
+        clk_step();
+        for (int k = 0; k < BEATS && !abort; k++) send_reconstruction(tiles[0].image_word(0, 0, k), k == 0);
+        rec_valid = 1'b0;
+      end
+    join
+    streams_done = 1;
+  endtask
+
+  // Reset the core at a phase of ring_clk and load the status around it
+  // The status is loaded at the rising edge offset cycles after the last one
+  // before the reset. A late release is left to the next host.
+  task automatic status_reset(int phase_bin, int offset, int late_offset, int release_phase);
+    real first_edge;
+    real reset_time;
+    real beat_time;
+    real release_time;
+    @(posedge ring_clk);
+    first_edge = $realtime;
+    reset_time = status_instant(first_edge + STATUS_LEAD * ring_period, phase_bin);
+    beat_time = last_clk_rise + clk_period * $floor((reset_time - 4.0 * clk_period - last_clk_rise) / clk_period);
+    release_time = 0.0;
+    for (int m = 1; release_time < reset_time + 5.0 * clk_period; m++)
+      release_time = status_instant(first_edge + (STATUS_LEAD + m) * ring_period, release_phase);
+    capture_phase = phase_bin;
+    capture_offset = offset;
+    status_resets++;
+    fork
+      // Load the status
+      begin
+        repeat (STATUS_LEAD + offset - 1) @(posedge ring_clk);
+        #(0.1 * ring_period);
+        ring_load = 1'b1;
+        @(posedge ring_clk);
+        #(0.1 * ring_period);
+        ring_load = 1'b0;
+        capture_pending = 1;
+      end
+
+      // Send the last source beat of tile 1
+      begin
+        bit taken;
+        bit late = 0;
+        #(beat_time - 0.9 * clk_period - $realtime);
+        src_valid = 1'b1;
+        src_data = tiles[1].image_word(1, 0, BEATS - 1);
+        src_first = 1'b0;
+        do begin
+          @(negedge clk);
+          taken = (src_ready === 1'b1);
+          late = late | !taken;
+          clk_step();
+        end while (!taken && !core_in_reset);
+        src_valid = 1'b0;
+        if (late) status_late_beats++;
+      end
+
+      // Assert the reset and forget what the core held
+      begin
+        #(reset_time - $realtime);
+        if (ring_phase_bin() != phase_bin)
+          fail($sformatf("core reset at phase %0d of ring_clk, meant for %0d", ring_phase_bin(), phase_bin));
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        if (pv_beats > BLOCKS) status_early_opens++;
+        abort = 1;
+        pv_expected.delete();
+        best_expected.delete();
+        probe_candidates.delete();
+        tile_count = 0;
+        taken_floor = 255;
+        if (late_offset == STATUS_NO_LATE_RELEASE) begin
+          #(release_time - $realtime);
+          status_release();
+        end else begin
+          release_pending = 1;
+          release_offset = late_offset;
+          release_bin = release_phase;
+        end
+      end
+    join
+  endtask
+
+  task automatic status_round(int phase_bin, int offset, int late_offset, int release_phase);
+    new_session();
+    add_tile(gen.make_tile(gen.pick(1, 8), gen.pick(1, 8), gen.pick(0, 20), 0, 0, 8, gen.pick(0, 1)));
+    add_tile(gen.make_tile(gen.pick(1, 8), gen.pick(1, 8), gen.pick(0, 20), 0, 0, 8, gen.pick(0, 1)));
+    abort = 0;
+    streams_done = 0;
+    latency_checks = 1;
+    last_progress = cycle;
+    session_active = 1;
+    fork
+      status_streams();
+    join_none
+    status_host();
+
+    // Wait for tile 0 and for all but the last source beat of tile 1
+    while (!(pv_seen == 2 * BLOCKS && best_seen == 80 && src_beats == 2 * BEATS - 1 && rec_beats == BEATS))
+      @(posedge clk);
+    status_reset(phase_bin, offset, late_offset, release_phase);
+    while (!streams_done) @(posedge clk);
+    src_valid = 1'b0;
+    rec_valid = 1'b0;
+    pv_valid = 1'b0;
+    session_active = 0;
+    abort = 0;
+  endtask
+
+  task automatic case_status();
+    logic [63:0] status;
+    logic [8:0] head;
+    string where;
+    int rounds = STATUS_PHASES * STATUS_OFFSETS;
+
+    if (8.0 * clk_period >= ring_period) begin
+      fail("the status test needs ring_clk slower than 8 clk cycles");
+      return;
+    end
+
+    // Start from a core reset with a status word in the ring register
+    core_reset_begin();
+    core_reset_end(4);
+    ring_content = RING_UNKNOWN;
+    status_finish(dummy_word(0), 1, status);
+    $display("running case status: %0d core resets, %0d phases of assertion and release, status loads from %0d to %0d ring cycles",
+             rounds, STATUS_PHASES, STATUS_FIRST_OFFSET, STATUS_FIRST_OFFSET + STATUS_OFFSETS - 1);
+
+    // Sweep the phase and the load offset
+    // Every fourth reset lasts until the host loads tile 0, and ends from
+    // two ring cycles before that load to three after it.
+    for (int i = 0; i < rounds && errors < MAX_ERRORS; i++) begin
+      int phase_bin = i / STATUS_OFFSETS;
+      int offset = STATUS_FIRST_OFFSET + i % STATUS_OFFSETS;
+      int release_phase = (3 * phase_bin + i % STATUS_OFFSETS) % STATUS_PHASES;
+      bit late = (i % 4 == 3) && (i != rounds - 1);
+      status_round(phase_bin, offset, late ? (i / 4) % 6 - 2 : STATUS_NO_LATE_RELEASE, release_phase);
+      if (i % STATUS_OFFSETS == STATUS_OFFSETS - 1)
+        $display("  resets at phase %0d done at cycle %0d", phase_bin, cycle);
+    end
+
+    // Read the last status word
+    status_peek(head);
+    status = {55'b0, head};
+    where = note_capture(head, "last status word");
+    status_finish(dummy_word(0), 1, status);
+    check_status_word(status, where);
+
+    // Show the taken tag by phase and offset
+    $display("  taken tag by reset phase (rows) and load offset %0d to %0d (columns), F for FF:",
+             STATUS_FIRST_OFFSET, STATUS_FIRST_OFFSET + STATUS_OFFSETS - 1);
+    for (int p = 0; p < STATUS_PHASES; p++) begin
+      string row = "";
+      for (int j = 0; j < STATUS_OFFSETS; j++) begin
+        if (!status_captured[p][j]) begin
+          row = {row, "."};
+          fail($sformatf("no status word loaded at offset %0d from a reset at phase %0d", STATUS_FIRST_OFFSET + j, p));
+        end else if (status_taken[p][j] == 255) row = {row, "F"};
+        else if (status_taken[p][j] < 10) row = {row, $sformatf("%0d", status_taken[p][j])};
+        else row = {row, "?"};
+      end
+      $display("    phase %0d: %s", p, row);
+    end
+    for (int p = 0; p < STATUS_PHASES; p++)
+      if (status_release_bins[p] == 0) fail($sformatf("no core reset released at phase %0d of ring_clk", p));
+    $display("  %0d resets, %0d status words, %0d loads ignored as busy and repeated, %0d last beats late",
+             status_resets, status_words, status_ignored, status_late_beats);
+    $display("  tile 1 took a PV beat before %0d of the resets", status_early_opens);
+    if (status_early_opens == 0)
+      fail("tile 1 never opened before a reset, so no taken tag was cut short");
+
+    // Check that the host rule carries on after the last reset
+    ring_content = RING_UNKNOWN;
+    new_session();
+    add_tile(gen.make_tile(24, 9, 3, 2, 2, 8, 1));
+    add_tile(gen.make_tile(8, 8, 5, 1, 1, 8, 1));
+    add_tile(gen.make_tile(20, 9, 2, 2, 2, 8, 1), 1);
+    run_session("status: tiles 0 to 2 by the host rule after the last reset");
+  endtask
+
   // Main sequence
   initial begin
     #0;
@@ -1572,8 +2039,9 @@ module ibc_search_tb;
     taken_floor = 255;
     tile_count = 0;
     last_ready_low = 0;
-    $display("ibc_search_tb: test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, clk_period, ring_period);
+    $display("ibc_search_tb: test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test_list, seed, clk_period, ring_period);
     if (!crc_self_test()) fail("CRC-32C self test");
+    if (!tile_t::group_self_test()) fail("group self test");
 
     // Apply both resets from the start; the resets case uses the minimum length.
     // Release the core only after the ring domain is in reset, so that no
@@ -1599,17 +2067,28 @@ module ibc_search_tb;
     join
     while (core_in_reset || !core_live || ring_in_reset || ring_rst_n !== 1'b1) @(posedge clk);
 
-    case (test_name)
-      "workload": case_workload();
-      "backpressure": case_backpressure();
-      "widths": case_widths();
-      "tiles": case_tiles();
-      "directed": case_directed();
-      "lags": case_lags();
-      "ring": case_ring();
-      "resets": case_resets();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // Check the lane count against the design
+    if (LANES != 3 && LANES != 4) fail($sformatf("the model has no groups for %0d lanes", LANES));
+    if (probe_lanes == 0)
+      $display("model at %0d lanes; the design's lanes are not probed", LANES);
+    else if (probe_lanes != LANES)
+      fail($sformatf("the design has %0d lanes and the model %0d", probe_lanes, LANES));
+    else
+      $display("model and design at %0d lanes", LANES);
+
+    foreach (tests[t])
+      case (tests[t])
+        "workload": case_workload();
+        "backpressure": case_backpressure();
+        "widths": case_widths();
+        "tiles": case_tiles();
+        "directed": case_directed();
+        "lags": case_lags();
+        "ring": case_ring();
+        "resets": case_resets();
+        "status": case_status();
+        default: fail({"unknown test ", tests[t]});
+      endcase
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
