@@ -33,7 +33,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/views.mk
 
-.PHONY: own-checks vt-mix lint synth equiv bench early-synth ci ci-signoff ci-synth ci-place ci-equiv ci-early ci-floorplan signoff clean
+.PHONY: own-checks vt-mix lint synth equiv bench early-synth ci ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan signoff clean
 
 lint: lint-rtl
 
@@ -51,7 +51,7 @@ early-synth: $(SYNTH_NETLIST)
 	    || { echo "early: sign-off of the synthesized netlist did not end PARTIAL"; exit 1; }
 
 # Continuous integration
-ci: ci-signoff ci-synth ci-place ci-equiv ci-early ci-floorplan
+ci: ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 ci-signoff:
@@ -60,6 +60,11 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci 2>&1 | tee build/signoff_ci.log
 	@tail -n 1 build/signoff_ci.log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) ' \
 	    || { echo "ci: sign-off of lock, design, bench, coverage and mutants did not end PARTIAL or OPEN"; exit 1; }
+
+# The project's own bench run counts the candidates at the design's lanes.
+ci-bench: ci-signoff
+	@echo "ci: bench with the lane probe"
+	$(MAKE) bench
 
 ci-synth: ci-signoff
 	@echo "ci: synthesis"
