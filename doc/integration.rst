@@ -2,56 +2,124 @@ Integration notes for ibc_search
 ================================
 
 ``ibc_search`` is delivered as one hardened block that contains its
-clock trees and power grid. You place it in the encoder core, connect
-its three input streams and its result link to the core, put it on the
-configuration ring and feed its M9 mesh. The behaviour behind the ports
-is in the Specification of ibc_search, and the formats in the Interface
-of ibc_search.
+clock trees and power grid. It is built with three SAD lanes
+(``LANES`` = 3) from the RTL of commit 34e8ac5. You place it in the
+encoder core, connect its three input streams and its result link to the
+core, put it on the configuration ring and feed its M9 mesh. The
+behaviour behind the ports is in the Specification of ibc_search, and
+the formats in the Interface of ibc_search.
 
-Ports
------
+Layout figures on this page are read from the layout of commit 34e8ac5
+in ``build/ibc_search/``. The final DEF is
+``build/ibc_search/final/ibc_search.def``, and the layout logs and
+reports are under ``build/ibc_search/pnr/``.
 
-================================== ====== ========= =========== ============
-Ports                              Side   Clock     Input delay Output delay
-================================== ====== ========= =========== ============
-src_* (source stream)              west   clk       400 ps      450 ps
-rec_* (reconstruction stream)      west   clk       400 ps      450 ps
-pv_* (PV stream)                   west   clk       400 ps      450 ps
-res_ready                          west   clk       400 ps
-res_valid, res_data                east   clk                   450 ps
-clk, rst_n                         west
-ring_*                             north  ring_clk  5 ns        5 ns
-scan_en, scan_in, scan_out         south  both      5 ns        5 ns
-================================== ====== ========= =========== ============
+Outline and pins
+----------------
 
-On the west side the source stream is placed in the north part, level
-with the source buffer, the reconstruction stream with ``clk``,
-``rst_n`` and ``res_ready`` in the middle, and the PV stream in the
-south part. Note that ``res_ready`` is on the west side, apart from the
-rest of the result link. The ring pins sit in the middle 20 um of the
-north edge and the scan pins in the middle 40 um of the south edge.
+The block is 280.80 um square (78,849 um2), with its core from 4.32 um
+to 276.48 um on both axes (final DEF and floorplan log). It has 707
+signal pins and the two supply pins. The signal pins were counted per
+edge and layer from the final DEF:
 
-A delay in the table is the part of the period that the encoder core may
-use outside the block, counted from the mean clock arrival at the
-block's registers. The minimum delays are 0. The inputs are timed with a
-BUFx4 driver and the outputs with a 10 fF load, so a stronger load or a
-weaker driver needs a buffer outside the block. The scan ports are timed
-in scan shift, where all ports have 5 ns.
+====== ===================================================== ===== ======== =====================
+Edge   Ports, in order                                       Count Layer    Span (um)
+====== ===================================================== ===== ======== =====================
+west   ``pv_valid``, ``pv_ready``, ``pv_data[0:63]``         66    M4       y 72.49 to 88.09
+west   ``rec_valid``, ``rec_ready``, ``rec_first``,          261   M4       y 129.85 to 192.25
+       ``rec_data[0:255]``, ``clk``, ``rst_n``
+west   ``src_valid``, ``src_ready``, ``src_first``,          259   M4       y 213.61 to 275.53
+       ``src_data[0:255]``
+east   ``res_valid``, ``res_ready``, ``res_data[0:95]``      98    M4       y 99.61 to 122.89
+north  ``ring_clk``, ``ring_rst_n``, ``ring_in``,            6     M5       x 149.05 to 150.25
+       ``ring_shift``, ``ring_load``, ``ring_out``
+south  ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``      17    M5 (10), x 120.49 to 160.33
+                                                                   M7 (7)
+====== ===================================================== ===== ======== =====================
+
+The west edge thus holds 586 pins and the east edge 98, all on M4. Each
+stream is placed level with the unit that it feeds, the PV stream beside
+the hash table, the reconstruction stream with ``clk`` and ``rst_n``
+level with the datapath band, and the source stream beside the source
+buffer. ``res_ready`` is on the east edge with the rest of the result
+link.
+
+On the west and east edges the pins of a group run from south to north
+in the order of the table, a bus from bit 0 upward, 0.24 um apart. The
+ring pins run from west to east in the order of the table, also 0.24 um
+apart. The scan pins have no fixed order. They lie within the middle
+40 um of the south edge wherever the pin placer put them, so take their
+positions from the LEF abstract. The supply pins ``VDD`` and ``VSS`` are
+the M9 straps of the mesh (see Power).
 
 Clocks
 ------
 
-========= ========= =========================================================
+========= ========= ==========================================================
 Clock     Period    Source
-========= ========= =========================================================
+========= ========= ==========================================================
 clk       1.000 ns  the clock of the encoder core
 ring_clk  10 ns     the configuration ring, with no phase relation to clk
-========= ========= =========================================================
+========= ========= ==========================================================
 
 The block times its two clocks as asynchronous, so you need not balance
 them against each other. In scan shift you drive both at 10 ns. The
 configuration transfer is the only crossing, and it is synchronized
 inside the block.
+
+The insertion delays below are those of the clock report
+(``make clock-report``), which reads the final database and its
+extracted parasitics. Port registers are the registers that take an
+input port or drive an output port.
+
+========= ======= ===================== ====================== ==========
+Clock     Corner  Insertion delay, ps   Port registers, mean   Skew, ps
+                  (min, mean, max)      ps
+========= ======= ===================== ====================== ==========
+clk       slow    312.1, 336.6, 374.5   321.8                  62.4
+clk       fast    183.6, 197.2, 219.9   191.3                  36.2
+ring_clk  slow    222.6, 224.4, 227.9   224.6                  5.3
+ring_clk  fast    131.4, 133.5, 136.0   133.6                  4.5
+========= ======= ===================== ====================== ==========
+
+The port budgets are counted from the mean clock arrival at the block's
+registers, not from the ``clk`` pin. The chip clock tree must therefore
+reach the ``clk`` pin earlier than the encoder core's own registers by
+the mean insertion delay of ``clk`` (about 337 ps at the slow corner and
+197 ps at the fast corner). If the block's registers are clocked later
+than the core's, the difference is taken from the output budget and
+from the hold margin of the inputs. If they are clocked earlier, it is
+taken from the input budget and from the hold margin of the outputs.
+For ``ring_clk`` the latency of about 224 ps is small against its 5 ns
+budgets.
+
+Port budgets
+------------
+
+The budgets come from the constraints of the block and agree with the
+limits of its sign-off:
+
+================================================ ========= =========== ============
+Ports                                            Clock     Input delay Output delay
+================================================ ========= =========== ============
+``src_*``, ``rec_*``, ``pv_*``, ``res_*``,       clk       400 ps      450 ps
+``scan_in[0:6]``, ``scan_out[0:6]``
+``ring_in``, ``ring_shift``, ``ring_load``,      ring_clk  5 ns        5 ns
+``ring_out``, ``scan_in[7]``, ``scan_out[7]``
+every port in scan shift                         both      5 ns        5 ns
+================================================ ========= =========== ============
+
+A delay in the table is the part of the period that the encoder core may
+use outside the block, counted from the mean clock arrival. The core can
+take 400 ps to bring an input to its pin and 450 ps to take an output
+from its pin to a register. The minimum delays are 0. The inputs are timed with a
+``BUFx4_ASAP7_75t_L`` driver and every port with a 10 fF load, so a
+stronger load or a weaker driver needs a buffer outside the block.
+
+``rst_n`` and ``ring_rst_n`` have no input delay. Each is bounded
+instead by one period of its clock from the pin to its synchronizer
+(1 ns for ``rst_n`` in normal operation, 10 ns for ``ring_rst_n``), and
+hold is not checked on them.
 
 Resets
 ------
@@ -61,7 +129,7 @@ and release either one asynchronously. Each passes a two-stage
 synchronizer on the clock of its domain, so a domain enters and leaves
 reset only while its clock runs. Hold each reset low for at least 4
 cycles of its clock, which is 4 ns for ``rst_n`` and 40 ns for
-``ring_rst_n``.
+``ring_rst_n`` (Specification of ibc_search, section Resets).
 
 You can reset one domain alone:
 
@@ -95,16 +163,33 @@ k as taken (FF hex before tag 0 after a core reset), and load each tag
 once. An update whose tag is not the next one due, or that arrives while
 an update is already pending, is discarded.
 
+The taken tag crosses to the ring in Gray code and passes a filter that
+takes a value only when two successive samples agree. A status word
+therefore always holds a tag that the core has held, never a mix of
+two, and a new taken tag reaches the status from the fourth rising edge
+of ``ring_clk`` after the core changes it.
+
+After a ring reset the status shows FF hex for the first three edges,
+whatever tag the core holds, and the core's tag from the fourth edge on.
+Shift a whole word after a ring reset before you load, and you never see
+this FF. Do not read an FF taken in those three edges as a core reset.
+
 On a shared ring the blocks are chained from ``ring_out`` to the next
 ``ring_in`` and see the same ``ring_shift`` and ``ring_load``. A load
 therefore reaches all blocks on the ring. Shift a full word to each
 block for each load, and give a block that needs no update a word whose
 tag is not due (the tag it took last, for example), which it discards.
 
-For 8,000 cycles per superblock, load ``group_budget`` as 118. The field
-accepts values up to 120, but above 118 the block and superblock changes
-no longer fit in the cycle budget (Plan of ibc_search, section
-Throughput).
+For 8,000 cycles per superblock at 4K60, load ``group_budget`` as 118.
+The field accepts values up to 120, but above 118 the block and
+superblock changes no longer fit in the cycle budget (Plan of
+ibc_search, section Throughput).
+
+``pat_cols`` counts groups, and with three lanes a group is three
+vectors in a row, three groups to each 8 columns (starts 0, 3 and 5).
+A pattern of ``pat_cols`` groups is therefore about 8 x ``pat_cols`` / 3
+columns wide, not 4 x ``pat_cols`` as with four lanes. Set ``pat_cols``
+and ``pat_rows`` for three lanes (Plan of ibc_search, section Lanes).
 
 PV latency
 ----------
@@ -162,50 +247,59 @@ the data inverts at each flip-flop of a chain. A bit that enters
 ``scan_in[k]`` leaves ``scan_out[k]`` after N shift clocks, inverted if
 the chain length N is odd. Likewise, the state of a flip-flop comes out
 inverted when the number of flip-flops from it to the end of the chain,
-itself included, is odd. The layout run lists the chains, each with its
-length, its parity and its flip-flops in shift order, in
-``scan_chains.txt`` in its results folder.
+itself included, is odd.
+
+The layout lists the chains, each with its length, its parity and its
+flip-flops in shift order, in ``4_scan_chains.txt`` in its results
+folder. In the final layout chains 0 to 5 hold 2,625 flip-flops and
+invert, chain 6 holds 2,626 and does not invert, and chain 7 holds 159
+and inverts.
 
 Power
 -----
 
-The block has one supply pair (VDD and VSS, 0.7 V typical) with its pins
-on the M9 straps of an M8 and M9 mesh, which you feed from the chip. The
-static drop inside the block must stay below 3% of the supply on each
-rail. This limit is the share of the block alone, and it is stated here
-because the drops of the levels add. The drop in the package and in the
-chip grid above the block comes on top of it.
+The block has one supply pair (VDD and VSS, 0.7 V typical). Its supply
+pins are the M9 straps of an M8 and M9 mesh, which you feed from the
+chip. The mesh was read from the final DEF:
 
-The analysis assumes a bump of each rail every 50 um on M9, fed as a
-point source at each bump. The bump map of the chip is not known at
-block level, and 50 um is a customary micro-bump pitch. At that pitch no
-cell is more than about 35 um from a feed point of each rail. The mesh
-pitch of 25 um puts a strap of the right net under each such bump. If
-the chip feeds the block more sparsely, the drop must be analysed again.
+====== ========== ====== =============================== =================
+Layer  Direction  Width  Straps of each rail             Count
+====== ========== ====== =============================== =================
+M9     vertical   2.0    VDD x = 21.82 + 25k,            11 VDD, 11 VSS
+                         VSS x = 9.32 + 25k
+M8     horizontal 2.0    VSS y = 9.32 + 12.5k,           22 VSS, 21 VDD
+                         VDD y = 15.57 + 12.5k
+====== ========== ====== =============================== =================
 
-Hand-off views
---------------
+Widths and positions are in um from the die origin. The M9 straps, and
+with them the supply pins, run from y = 4.31 um to 276.49 um.
 
-The top-level ``Makefile`` builds the views in ``build/ibc_search/``.
-The layout files come from ``make final``, whose layout results folder
-is ``build/ibc_search/pnr/results/asap7/ibc_search/base/``.
+The static drop inside the block must stay below 3% of the supply on
+each rail. This limit is the share of the block alone, and it is stated
+here because the drops of the levels add. The drop in the package and in
+the chip grid above the block comes on top of it.
 
-========== ================================================ ==================
-View       File                                             Target
-========== ================================================ ==================
-GDS        ``build/ibc_search/final/ibc_search.gds``        ``make final``
-DEF        ``build/ibc_search/final/ibc_search.def``        ``make final``
-netlist    ``6_final.v`` in the layout results folder       ``make final``
-SPEF       ``6_final.spef`` in the layout results folder    ``make final``
-SDC        ``flow/ibc_search.sdc`` (the source)             none
-LEF        pending                                          pending
-Liberty    pending (slow, typical and fast)                 pending
-========== ================================================ ==================
+The block's drop analysis assumes a 16 um bump of each rail every 50 um
+on M9, fed as a point source at each bump. The bump map of the chip is
+not known at block level, and this is the integration assumption until
+it is:
 
-The SDC takes the mode (``func`` or ``shift``) from the environment
-variable ``IBC_MODE`` and uses ``func`` when it is not set. The
-synthesized netlist, ``build/ibc_search/synth/ibc_search.v`` from
-``make synth``, has no scan chains and is not a hand-off view.
+===== ==================== ==================== ==================
+Rail  x (um)               y (um)               Bumps on the die
+===== ==================== ==================== ==================
+VDD   21.82 + 50i          9.32 + 50j           36 (i, j = 0 to 5)
+VSS   34.32 + 50i          34.32 + 50j          25 (i, j = 0 to 4)
+===== ==================== ==================== ==================
+
+Every bump column lies on an M9 strap of its own rail. A VSS bump row
+also lies on a VSS strap of M8, while a VDD bump row lies on a VSS strap
+of M8, and the current of such a bump reaches M8 at the VDD straps
+6.25 um to either side. The sign-off configuration feeds each bump at up
+to three points 6 um apart along its M9 strap. No point of the core is
+more than 35.4 um from a VDD bump, but the VSS bumps end at 234.32 um,
+so the northeast corner of the core is 59.6 um from the nearest one. If
+the chip feeds the block more sparsely, or from other points, the drop
+must be analysed again.
 
 Estimates
 ---------
@@ -213,8 +307,89 @@ Estimates
 These figures rest on estimates and must be checked once better data
 exists:
 
-* SRAM timing, because the macros have typical timing views only.
-* SRAM power (6 mW for each 256 by 256 macro, 4 mW for the hash table),
-  because the macros have no characterized power.
-* The static drop, which rests on the SRAM power and on the assumed bump
-  pitch.
+* SRAM timing. The fakeram7 macros have typical timing views only, and
+  every corner reads the same view. All paths into, out of and through
+  the ten macros are therefore estimates at the slow and fast corners,
+  although they are derated by 10% in place of the 5% of the cells. The
+  same holds for the arcs of the block's Liberty models that pass
+  through the macros.
+* SRAM power. The macros have no characterized power, so each 256 by
+  256 macro is taken as 6 mW and the hash table as 4 mW, 58 mW for all
+  ten (limits of the block's sign-off).
+* The static drop, which rests on the SRAM power and on the assumed
+  bumps.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the baseline layout into
+``build/views/ibc_search/`` from the layout results folder
+``build/ibc_search/pnr/results/asap7/ibc_search/base/``.
+``make views-eco`` writes the same set for the ECO layout into
+``build/views/ibc_search_eco/`` from ``build/ibc_search_eco/``. The
+GDS is copied, and the router writes the other views from the final
+layout:
+
+============= ============================= ==========================================================
+View          File                          How it is built
+============= ============================= ==========================================================
+GDS           ``ibc_search.gds``            copied from the final GDS of the layout
+LEF           ``ibc_search.lef``            abstract of the final database, every pin on its layer
+netlist       ``ibc_search.v``              final database without tap, filler and decap cells
+Liberty       ``ibc_search_slow.lib``,      timing model in mode ``func`` with propagated clocks, one
+              ``ibc_search_typical.lib``,   session per corner, from the constraints without
+              ``ibc_search_fast.lib``       ``set_driving_cell``
+SPEF          ``ibc_search_slow.spef``,     extracted in the session of the corner's Liberty model
+              ``ibc_search_typical.spef``,
+              ``ibc_search_fast.spef``
+SDC           ``ibc_search_func.sdc``,      the constraints of each mode as the timer holds them at
+              ``ibc_search_shift.sdc``      the slow corner
+============= ============================= ==========================================================
+
+The Liberty models are written without driving cells because the model
+writer would otherwise add the driver of the clock port to every arc.
+Each corner has a session of its own because a fast model written beside
+the slow corner took the slow corner's minimum period. The extraction
+rules of the kit hold one model only, so the three SPEF files of one
+layout hold the same parasitics. In the mode SDC files the port delays
+keep the reference register that the slow corner's clock arrivals chose,
+and another corner may choose a different one.
+
+Both targets end with a check of the folder: every view present and not
+empty, a GDSII header, a layer on every LEF pin, a netlist with the ten
+macros and no physical-only cell, SPEF files of ``ibc_search``, each
+mode's ``clk`` period and ``scan_en`` value, and the ``clk`` to
+``res_valid`` arc and the ``clk`` minimum period rising from the fast
+through the typical to the slow model.
+
+The DEF stays with the layout, in ``build/ibc_search/final/`` from
+``make final``. The synthesized netlist has no scan chains and is not a
+hand-off view.
+
+ECO database
+------------
+
+The kit-update ECO (Run records, ECO 01) starts from the routed baseline
+and writes its database, DEF, GDS, netlist and scaled extraction rules
+into ``build/ibc_search_eco/``. It differs from the baseline as follows:
+
+* Every instance of a banned cell, the weakest-drive AOI and OAI cells
+  with a stack of three or more transistors, is replaced. Where the
+  family has a stronger variant the instance is upsized to it, and
+  otherwise it is split into two permitted cells of the same Vt, each
+  pair proved equal to the banned cell.
+* Wire capacitance is 8% higher on M1 to M5 and 5% higher on M6 and M7,
+  at unchanged resistance. The ECO's repair, its SPEF files and its
+  Liberty models all use the scaled values.
+
+The outline, the macro placement, the pins and their order are those of
+the baseline. The ECO has its own sign-off configuration,
+``signoff/ibc_search_eco.toml``, which extracts every corner with the
+scaled rules, checks the outline, ports, pins and pin order against the
+baseline's final DEF, and keeps the baseline's synthesized netlist as
+the reference of the equivalence check. Its bump assumption is the one
+given under Power.
+
+Note that the ECO has not yet been run on the three-lane baseline, so
+``build/ibc_search_eco/`` and its views do not exist yet. Until they do,
+integrate with the baseline views.

@@ -4,7 +4,7 @@ Plan of ibc_search
 ``ibc_search`` is a flat block of about 50,000 cells and ten SRAM macros
 on ASAP7. It takes three streams from the encoder core on its west side,
 keeps the reconstructed luma of two superblock rows in a window of eight
-banks, scores four candidate vectors per cycle and returns PV costs and
+banks, scores three candidate vectors per cycle and returns PV costs and
 best vectors on its east side. The rules that decide the results are in
 the Specification of ibc_search, and the ports and formats in the
 Interface of ibc_search.
@@ -26,8 +26,8 @@ generator works through the 16 blocks of 16x16 in order. For each it
 forms the group list from the PVs, the hash hits and the pattern, and it
 issues one window read per group and 8x8 block. A read returns a 16 by
 16 tile, from which the alignment stage cuts the 8 by 11 strip that
-holds the four references of a group. The four SAD lanes then score
-vectors d to d+3 against the 8x8 source block in parallel. Each lane
+holds the three references of a group. The three SAD lanes then score
+vectors d to d+2 against the 8x8 source block in parallel. Each lane
 adds the rate term to its SAD8 and sums the SAD8 values of the four
 reads of a group into the SAD16 of the 16x16 block, which gets a single
 rate term. The compare stage keeps the best vector of each 8x8 and 16x16
@@ -160,9 +160,9 @@ section Window). Any four adjacent row quads and two adjacent column
 groups therefore fall into eight different banks, and one read of all
 banks at once returns a 16 by 16 tile at any row quad and column group.
 
-That tile covers any group. The four references of a group start at a
-column x with x mod 8 equal to 0 or 4 and span 11 columns, so they end
-at most 14 columns into the tile. They start at most 3 rows into it and
+That tile covers any group. The references of a group start at a
+column x with x mod 8 equal to 0, 3 or 5 and span 10 columns, so they
+end at most 14 columns into the tile. They start at most 3 rows into it and
 end at most 10 rows in.
 
 The source buffer takes 128 words per superblock, so two slots fill one
@@ -234,8 +234,8 @@ block and superblock changes                       160 at most
 total                                              8,000
 ================================================== ===========
 
-A main-pass read scores one group of four vectors for one 8x8 block. The
-7,552 reads give 30,208 candidates per superblock, or 7,552 per lane,
+A main-pass read scores one group of three vectors for one 8x8 block. The
+7,552 reads give 22,656 candidates per superblock, or 7,552 per lane,
 against the minimum of 7,500 per lane in the specification.
 
 The group budget is 118 and not the largest value of 120 because the
@@ -334,76 +334,110 @@ macros counted in. The macros take
 A core of 270 um by 270 um (72,900 um2) holds 38,640 um2 at 53%. After
 the macros and about 190 um2 of tap cells, that leaves about 9,900 um2
 for the standard cells, or about 0.2 um2 for each of the 50,000 planned
-instances. The die adds
-4.86 um on each side (18 cell rows) and is 279.72 um square.
+instances. The die adds 4.86 um on each side (18 cell rows) and is
+279.72 um square.
+
+The outline is fixed from the first synthesis of the three-lane RTL of
+commit 34e8ac5. Its 61,027 cells take 37,918 um2 with the macros, or
+9,394 um2 of standard cells. The scan swap raises this to 39,270 um2
+and the tap cells to 39,527 um2, and placement starts at 39,526 um2,
+53.4% of a core 272.16 um square (74,071 um2). The core margin is
+4.32 um (16 cell rows), and the die is 280.80 um square. The core and
+its margin are multiples of 2.16 um, on both the row height and the M4
+pitch, so that the macros sit on the placement grid.
 
 ::
 
-                        north: ring_*
-     +------+---+------+--+------+------+--+------+-------+
- src | SB   |   | B0   |rr| B1   | B2   |rr| B3   |       |
-     | MY   |   | MY   |  | R0   | MY   |  | R0   |       |
-     +--+---+   +------+--+------+------+--+------+       |
- rec |  |   |                                     |  res  |
- clk |  |HT |     datapath band, west to east     |       |
-     |  |MY |                                     |       |
-     |  |   |   +------+--+------+------+--+------+       |
- pv  |  |   |   | B4   |rr| B5   | B6   |rr| B7   |       |
-     |  |   |   | MY   |  | R0   | MY   |  | R0   |       |
-     +--+---+---+------+--+------+------+--+------+-------+
-                        south: scan_*
+                          north: ring_*
+      +------+---+-------+--+-------+-------+--+-------+------+
+  src | SB   |   | B0    |rr| B1    | B2    |rr| B3    |      |
+      | MY   |   | MY    |  | R0    | MY    |  | R0    |      |
+      +--+---+   +-------+--+-------+-------+--+-------+      |
+  rec |  |   |                                        |      | res_valid
+  clk |  |HT |       datapath band, west to east      |      | res_ready
+  rst |  |MY |                                        |      | res_data
+      |  |   |   +-------+--+-------+-------+--+-------+      |
+  pv  |  |   |   | B4    |rr| B5    | B6    |rr| B7    |      |
+      |  |   |   | R180  |  | MX    | R180  |  | MX    |      |
+      +--+---+---+-------+--+-------+-------+--+-------+------+
+                          south: scan_*
 
 The kit macros have all their pins on the left edge. The window banks
 stand in two rows of four along the north and south edges, and within a
-row they form face-to-face pairs, a bank in MY beside a bank in R0, so
-that the pins of both banks face one vertical channel of 22 um. The read
-registers (rr) and address registers of the pair are placed in that
-channel. The datapath band, 102 um high, runs from west to east between
+row they form face-to-face pairs whose pins face one vertical channel of
+25 um. In the north row a bank in MY stands beside a bank in R0. The
+south row is the north row mirrored about the x axis, with its banks in
+R180 and MX. Its pins therefore face the same channels, and both rows
+turn their read ports towards the datapath band and their write and
+address ports away from it. The read registers (rr) and address
+registers of the pair are placed in that channel. The datapath band,
+104.16 um high (y = 88.32 to 192.48 um), runs from west to east between
 the two rows.
+
+A soft placement blockage 12 um wide (x = 101.26 to 113.26 um, the full
+core height) lies along the pin edges of banks 0 and 4. All 256 bits of
+the write bus reach all eight banks, and their global routes climb to
+the north row in this column, where they overflowed through the logic
+of the band and the channels. Buffers may still be placed in it.
 
 The source buffer (SB) is placed in the northwest corner and the hash
 table (HT) in the southwest, both in MY, so that their pins face the
-column east of them. The hash table is inset 18 um from the west edge of
-the core, which keeps free tracks for the PV pins in front of it and
-leaves the rows there wide enough for tap cells.
+column east of them. The hash table is inset 18.36 um from the west edge
+of the core, which keeps free tracks for the PV pins in front of it and
+leaves rows of 14 um beside its 4 um halo, wide enough for tap cells.
 
-============ ======== =========== ===========================
-Macro        Orient   x (um)      y (um)
-============ ======== =========== ===========================
-bank 0, 4    MY       65.19       190.86 (north), 4.86 (south)
-bank 1, 5    R0       120.44      as above
-bank 2, 6    MY       153.69      as above
-bank 3, 7    R0       208.94      as above
-source       MY       4.86        190.86
-hash table   MY       22.86       4.86
-============ ======== =========== ===========================
+The macros stand at these lower-left corners in the final DEF:
 
-The banks end at x = 242.19 um, which leaves a column of 32.7 um on the
-east side for the compare, the result queue and the result port
-register.
+============ ======== ========= =========
+Macro        Orient   x (um)    y (um)
+============ ======== ========= =========
+bank 0       MY       68.01     192.48
+bank 1       R0       126.26    192.48
+bank 2       MY       159.51    192.48
+bank 3       R0       217.76    192.48
+bank 4       R180     68.01     4.344
+bank 5       MX       126.26    4.344
+bank 6       R180     159.51    4.344
+bank 7       MX       217.76    4.344
+source       MY       4.32      192.48
+hash table   MY       22.68     4.32
+============ ======== ========= =========
+
+The west column is max(33.25, 18.36 + 20.33) = 38.69 um wide, so the
+first pair starts at 4.32 + 38.69 + 25 = 68.01 um, and a pair is
+2 x 33.25 + 25 = 91.5 um wide. The banks end at x = 251.01 um, which
+leaves a column of 25.47 um on the east side for the compare, the result
+queue and the result port register. The north row, the source buffer
+and the hash table sit on the core edges, and the south row is placed
+24 nm above the bottom edge of the core.
 
 The read bus leaves each of the four channels as 512 bits. The macros
 block only M1 to M4, so the bus spreads over its pair on M5 and M7.
-Over the 88.5 um of a pair these layers give 88.5 / 0.048 +
-88.5 / 0.064 = 3,227 vertical tracks, of which the bus takes about a
-sixth.
+Over the 91.5 um of a pair these layers give 91.5 / 0.048 +
+91.5 / 0.064 = 3,336 vertical tracks, of which the bus takes about 15%.
 
-================ ========================================== ===== ======
-Side             Ports                                      Count Layers
-================ ========================================== ===== ======
-west, north part src_*                                      259   M4, M6
-west, band       rec_*, clk, rst_n, res_ready               262   M4, M6
-west, south part pv_*                                       66    M4, M6
-east, band       res_valid, res_data                        97    M4, M6
-north, middle    ring_*                                     6     M5, M7
-south, middle    scan_en, scan_in, scan_out                 17    M5, M7
-================ ========================================== ===== ======
+The pins were counted per edge and layer from the final DEF:
 
-Each stream is placed level with the unit that it feeds. The tightest
-group is the source stream, 259 pins on 84 um, or 0.32 um apart, which
-is between six and seven M4 tracks per pin. Note that ``res_ready`` is
-placed on the west side with the reconstruction stream, not on the east
-side with the rest of the result link.
+================ ============================================= ===== ==========
+Side             Ports                                         Count Layers
+================ ============================================= ===== ==========
+west, north part src_*                                         259   M4
+west, band       rec_*, clk, rst_n                             261   M4
+west, south part pv_*                                          66    M4
+east, band       res_valid, res_ready, res_data                98    M4
+north, middle    ring_*                                        6     M5
+south, middle    scan_en, scan_in, scan_out                    17    M5, M7
+================ ============================================= ===== ==========
+
+Each stream is placed level with the unit that it feeds, and the whole
+result link, ``res_ready`` included, is placed at the east end of the
+band. Within a group the pins run from south to north as valid, ready,
+first and the data bus from bit 0 upward, with ``clk`` and ``rst_n``
+above ``rec_data``, 0.24 um or five M4 tracks apart. The source stream
+thus takes 61.9 um of the 84 um beside the source buffer. The ring pins
+lie within the middle 20 um of the north edge (x = 149.05 to 150.25 um),
+and the scan pins, in no fixed order, within the middle 40 um of the
+south edge (x = 120.49 to 160.33 um).
 
 Signals are routed on M1 to M7. M8 and M9 carry power only. The grid has
 these layers:
@@ -415,30 +449,33 @@ M1, M2  rails           0.018   0.54    along the cell rows
 M5      straps          0.12    5.4     also over the macros, down to their M4 supply pins
 M6      straps          0.288   5.4     10.8 over the macros
 M7      straps          0.544   12.5    join the horizontal M6 and M8
-M8, M9  mesh            1.6     25
+M8      mesh            2.0     12.5    horizontal
+M9      mesh, pins      2.0     25      vertical, the block's supply pins
 ======= =============== ======= ======= ============================
 
-Widths and pitches are in um.
+Widths and pitches are in um, and a pitch is that of one rail. The
+kit's rules cap M8 and M9 at 2 um, so the mesh gains metal by the
+number of straps. M9 puts a strap of the right net under each bump
+column of the assumed 50 um bump grid. M8 has twice as many straps, so
+the current of a VDD bump, whose row lies on a VSS strap of M8, reaches
+a VDD strap of M8 within 6.25 um.
 
-The M8 and M9 pitch of 25 um for each pair of rails puts a strap of the
-right net under each bump of the assumed 50 um bump pitch.
+Measured figures are read from the layout of commit 34e8ac5:
 
-The RTL is frozen at the commit that the README names, and the outline
-below is fixed from the first synthesis of that RTL: standard cells,
-taps and macros take 53.3% of the core at the start of placement.
-Measured figures come from run 02 of the run records:
-
-================ ====================== ===========================
-Figure           Planned                Measured
-================ ====================== ===========================
-die              279.72 um square       280.80 um square, 78,849 um2
-core             270 um square          272.16 um square, 74,071 um2
-utilization      53% at the start       53.3% at the start, 57% routed
-cell area        9,900 um2              9,590 um2 after synthesis
-================ ====================== ===========================
-
-The core and its margin are multiples of 2.16 um, so that the macros sit
-flush on the core edges and on the placement grid.
+================ ==================== =============================== ===============================
+Figure           Planned              Measured                        Read from
+================ ==================== =============================== ===============================
+cells            about 50,000         61,027 after synthesis          synthesis log
+standard cells   9,900 um2            9,394 um2 after synthesis       floorplan log, 37,918 um2 of
+                                                                      instances less 28,524 um2 of
+                                                                      macros
+die              279.72 um square     280.80 um square, 78,849 um2    final DEF
+core             270 um square        272.16 um square, 74,071 um2    floorplan log
+utilization      53% at the start     53.4% at the start of           placement log, "Design area
+                                      placement, 55.8% routed         39526 um^2 53% utilization",
+                                      (41,325 um2)                    final report, "Design area
+                                                                      41325 um^2 56% utilization"
+================ ==================== =============================== ===============================
 
 I/O budgets
 -----------

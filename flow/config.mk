@@ -31,9 +31,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # Floorplan
-# Square core of 53% utilization at the first synthesis: 9,410 um2 of
-# cells, 1,258 um2 more after the scan swap, 265 um2 of taps and 28,524 um2
-# of macros. Core and margin are multiples of 2.16 um, on both the row
+# Square core of 53% utilization at the first synthesis of the
+# three-lane RTL: 39,526 um2 at the start of placement, with 28,524 um2 of
+# macros, the scan swap and the taps. Core and margin are multiples of 2.16 um, on both the row
 # height and the M4 pitch, so that macros snap flush to the core edges.
 export DIE_AREA = 0 0 280.8 280.8
 export CORE_AREA = 4.32 4.32 276.48 276.48

@@ -50,5 +50,5 @@ to the four-lane count, and are not built.
 
 With the ring's status filter added (19 flip-flops), the three-lane RTL
 of the new freeze synthesizes to 61,027 cells, 18,535 flip-flops and
-37,515 um2 (8,991 um2 of standard cells). Its outline follows in
+37,515 um2 (9,394 um2 of standard cells, with the macros at their Liberty area of 28,121 um2). Its outline follows in
 Run 06.
