@@ -32,8 +32,9 @@ TAP_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
 include tools/tools.mk
 include tools/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
-.PHONY: own-checks vt-mix lint synth equiv bench early-synth ci ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan signoff clean
+.PHONY: own-checks own-checks-eco vt-mix lint synth equiv bench early-synth ci ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan signoff clean
 
 lint: lint-rtl
 
@@ -92,13 +93,25 @@ ci-floorplan: ci-place
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
 # Sign-off
-# Rebuilds the layout from a clean build folder, then runs every check.
+# Rebuilds the baseline and the ECO from clean build folders, then runs
+# every check and the own checks on both, and builds the hand-off views.
+ECO_SIGNOFF_CONFIG := signoff/ibc_search_eco.toml
+ECO_LAYOUT_RESULTS = $(ECO_RESULTS)
+
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) build/ibc_search_eco build/views build/checks build/checks_eco
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
-	status=0; signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff.log || status=$$?; \
-	    $(MAKE) own-checks || status=1; exit $$status
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff.log || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) 2>&1 | tee build/signoff_eco.log || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) views views-eco || status=1; \
+	echo "signoff: ibc_search $$(tail -n 1 build/signoff.log)"; \
+	echo "signoff: ibc_search_eco $$(tail -n 1 build/signoff_eco.log)"; \
+	exit $$status
 
 # Own checks of what sign-off does not measure
 own-checks: scan-check reset-check clock-report vt-mix
@@ -106,6 +119,14 @@ own-checks: scan-check reset-check clock-report vt-mix
 
 vt-mix:
 	tclsh scripts/check_vt_mix.tcl $(BUILD)/final/$(TOP).def 35
+
+# Own checks of the ECO database: no banned cell, scan, clocks and Vt mix.
+# The ECO keeps the baseline's chains and floorplan.
+own-checks-eco: eco-check
+	$(MAKE) scan-check LAYOUT_RESULTS=$(ECO_LAYOUT_RESULTS) CHECKS_DIR=build/checks_eco \
+	    SCAN_CHAINS=$(LAYOUT_RESULTS)/4_scan_chains.txt
+	$(MAKE) clock-report LAYOUT_RESULTS=$(ECO_LAYOUT_RESULTS) CHECKS_DIR=build/checks_eco
+	tclsh scripts/check_vt_mix.tcl $(ECO_DIR)/$(TOP).def 35
 
 clean:
 	rm -rf $(BUILD) build/signoff_ci build/signoff_early build/signoff_early_synth

@@ -529,22 +529,44 @@ not arise.
 Kit update
 ----------
 
-A kit update after the design freeze is expected to ban the
-weakest-drive variant of every AOI and OAI cell with a three-input stack
-and to raise the wire capacitance by 8% on M1 to M5 and by 5% on M6 and
-M7. In the installed kit these variants are the xp cells, and most of
-their families have no stronger variant (AOI31xp33 has AOI31xp67, but
-AOI33xp33 has no twin).
+The kit update after the design freeze bans cells for yield and raises
+the wire capacitance by 8% on M1 to M5 and by 5% on M6 and M7, with the
+resistance unchanged. A cell is banned when its Liberty function is an
+AND-OR-invert or an OR-AND-invert of plain inputs, the pull-up or the
+pull-down network of that function holds a series stack of three or more
+transistors, and it is the weakest-drive variant of that function within
+its Vt (L, R and SL each on their own). A function with a single variant
+has that variant banned. Drive is the output's drive resistance, read
+from the slow-corner Liberty as the slope of the cell delay over load at
+the largest loads, and the derivation stops unless the weakest variant
+also has the smallest drive suffix. Three-level cells such as A2O1A1I
+are not AOI or OAI functions and stay legal.
 
-The update is applied as an ECO on the frozen layout:
+The rule is applied by ``eco/banned_cells.py`` to the installed kit at
+build time. On the kit of this machine it gives 24 cells in each Vt, 72
+in all: AOI211xp5, AOI221xp5, AOI222xp33, AOI311xp33, AOI31xp33,
+AOI321xp33, AOI322xp5, AOI32xp33, AOI331xp33, AOI332xp33, AOI333xp33,
+AOI33xp33, OAI211xp5, OAI221xp5, OAI222xp33, OAI311xp33, OAI31xp33,
+OAI321xp33, OAI322xp33, OAI32xp33, OAI331xp33, OAI332xp33, OAI333xp33
+and OAI33xp33, each as ``_ASAP7_75t_L``, ``_R`` and ``_SL``. The baseline
+does not bar them, so the ECO has to find and replace them.
 
-1. Derive the banned list and the new wire capacitance from the
-   installed kit by script at build time.
-2. Upsize each banned instance that has a stronger variant.
-3. Remap the other banned instances into permitted cells, and prove the
-   remapped netlist equal to the frozen one by equivalence checking.
-4. Repair timing with the new capacitance.
+The update is applied as an ECO on the routed baseline database
+(``make eco``):
 
-The outline, the macro placement and the pins stay unchanged. The
-baseline keeps about 30 ps of setup margin at the slow corner and a low
-local cell density so that the upsized and remapped cells fit.
+1. Derive the banned list, the replacements and the scaled wire
+   capacitance (layer RC of the layout and the extraction rules of the
+   sign-off corners) from the installed kit by script.
+2. Swap each banned instance that has a stronger variant of the same
+   function to it.
+3. Split the other banned instances into two permitted cells of the same
+   Vt, each pair proved equal to the banned cell on every input row, and
+   prove the ECO netlist against the baseline's cell by cell.
+4. Repair setup, hold, slew and capacitance at the new capacitance, with
+   the unchanged cells locked, and route incrementally.
+
+The outline, the macro placement and the pins stay unchanged, and the
+ECO has its own sign-off configuration (``signoff/ibc_search_eco.toml``)
+with the same limits. The baseline keeps about 30 ps of setup margin
+at the slow corner beyond the limit and a low local cell density, so
+that the replaced cells fit nearby.
