@@ -96,6 +96,8 @@ ci-floorplan: ci-place
 # Rebuilds the baseline and the ECO from clean build folders, then runs
 # every check and the own checks on both, and builds the hand-off views.
 ECO_SIGNOFF_CONFIG := signoff/ibc_search_eco.toml
+# --release for the release run
+SIGNOFF_FLAGS ?=
 ECO_LAYOUT_RESULTS = $(ECO_RESULTS)
 
 signoff:
@@ -103,10 +105,10 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) 2>&1 | tee build/signoff_eco.log || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_eco.log || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) views views-eco || status=1; \
 	echo "signoff: ibc_search $$(tail -n 1 build/signoff.log)"; \

@@ -1,7 +1,7 @@
 Plan of ibc_search
 ==================
 
-``ibc_search`` is a flat block of about 50,000 cells and ten SRAM macros
+``ibc_search`` is a flat block of about 61,000 cells and ten SRAM macros
 on ASAP7. It takes three streams from the encoder core on its west side,
 keeps the reconstructed luma of two superblock rows in a window of eight
 banks, scores three candidate vectors per cycle and returns PV costs and
@@ -320,8 +320,11 @@ records the alignment's cells at both settings, and the layout of the
 chosen setting closes the alignment stage at the slow corner. Three
 lanes take three quarters of the lane area.
 
-Trial synthesis sets the lane count (Run records, trial synthesis), at
-the setting whose cell count comes nearest the planned 50,000.
+Trial synthesis sets the lane count (Run records, run 04), at
+the setting whose cell count comes nearest the planned 50,000. Three
+lanes came nearer (61,177 cells against 65,291), so the design is built
+with ``LANES = 3``, and 61,027 cells, measured at the freeze, is the
+corrected planned size.
 
 Floorplan
 ---------

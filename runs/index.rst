@@ -3,7 +3,9 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it. ``signoff.csv`` holds the figures of the last full sign-off
+reports it, but for runs 06 and E01, whose figures are the sign-off
+command's. Run 04's area is that of the three-lane netlist, macros
+included. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command.
 
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
@@ -15,6 +17,14 @@ Run   Change                    Stage reached  Setup WNS  TNS      Hold     Over
       res_ready east
 03    scan reorder fix,         GDS, full      +121 ps    0        +5.8 ps  0         0     42,278
       full sign-off             sign-off
+04    trial synthesis at 3      synthesis      n/a        n/a      n/a      n/a       n/a   37,516
+      and 4 lanes
+05    M8 and M9 mesh (4 lanes,  GDS, drop and  n/a        n/a      n/a      0         0     n/a
+      side run)                 DRC checks
+06    three lanes, tree step    GDS, full      +114.6 ps  0        +1.4 ps  0         0     41,325
+      after reorder, new grid   sign-off
+E01   kit-update ECO on run 06  GDS, full      +127.9 ps  0        +1.9 ps  n/a       0     41,881
+                                sign-off
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
@@ -24,3 +34,7 @@ Records:
    run01_first_netlist
    run02_pipelined_rtl
    run03_scan_reorder
+   run04_trial_synthesis
+   run05_power_grid
+   run06_three_lanes
+   eco01_kit_update
