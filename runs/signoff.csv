@@ -1,19 +1,37 @@
 name,figure,value
-ibc_search,bench_lanes,4
+ibc_search,bench_lanes,3
 ibc_search,bench_pv_latency_cycles,12
-ibc_search,bench_sb_candidates,30208
+ibc_search,bench_sb_candidates,22656
 ibc_search,bench_sb_cycles,7818
 ibc_search,candidates_per_lane,7552
-ibc_search,cell_area_um2,13459.6
+ibc_search,cell_area_um2,12544.7
 ibc_search,core_area_um2,74071.1
 ibc_search,die_area_um2,78848.6
 ibc_search,excepted_endpoints,272
 ibc_search,exceptions,13
-ibc_search,hold_slack_ns,0.005753
+ibc_search,hold_slack_ns,0.001397
 ibc_search,max_delays_ns,11
 ibc_search,period_ns,1
-ibc_search,power_mw,131.662
-ibc_search,setup_slack_ns,0.120997
-ibc_search,synth_cells,65281
-ibc_search,timed_endpoints,82190
-ibc_search,wire_length_um,1.22128e+06
+ibc_search,power_mw,126.881
+ibc_search,setup_slack_ns,0.114596
+ibc_search,synth_cells,61017
+ibc_search,timed_endpoints,79312
+ibc_search,wire_length_um,1.19562e+06
+ibc_search_eco,bench_lanes,3
+ibc_search_eco,bench_pv_latency_cycles,12
+ibc_search_eco,bench_sb_candidates,22656
+ibc_search_eco,bench_sb_cycles,7818
+ibc_search_eco,candidates_per_lane,7552
+ibc_search_eco,cell_area_um2,13099.9
+ibc_search_eco,core_area_um2,74071.1
+ibc_search_eco,die_area_um2,78848.6
+ibc_search_eco,excepted_endpoints,272
+ibc_search_eco,exceptions,13
+ibc_search_eco,hold_slack_ns,0.001924
+ibc_search_eco,max_delays_ns,11
+ibc_search_eco,period_ns,1
+ibc_search_eco,power_mw,128.233
+ibc_search_eco,setup_slack_ns,0.12794
+ibc_search_eco,synth_cells,61017
+ibc_search_eco,timed_endpoints,79312
+ibc_search_eco,wire_length_um,1.20363e+06
