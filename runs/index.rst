@@ -3,7 +3,7 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it, but for runs 06 and E01, whose figures are the sign-off
+reports it, but for runs 06, E01 and 1.0, whose figures are the sign-off
 command's. Run 04's area is that of the three-lane netlist, macros
 included. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command.
@@ -25,6 +25,9 @@ Run   Change                    Stage reached  Setup WNS  TNS      Hold     Over
       after reorder, new grid   sign-off
 E01   kit-update ECO on run 06  GDS, full      +127.9 ps  0        +1.9 ps  n/a       0     41,881
                                 sign-off
+1.0   release run of 0d3e2d6,   GDS, release   +114.6 ps  0        +1.4 ps  0         0     41,325
+      clean clone, both         sign-off PASS  (ECO       (ECO
+      databases                 for both       +127.9)    +1.9)
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
