@@ -26,7 +26,7 @@ reset-check-netlist: $(RESET_NETLIST)
 clock-report:
 	@mkdir -p $(CHECKS_DIR)
 	LAYOUT_RESULTS=$(LAYOUT_RESULTS) SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    LAYER_PARASITICS_FILE=$(CURDIR)/flow/rc.tcl CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	    LAYER_PARASITICS_FILE=$(abspath $(LAYOUT_RC)) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
 	    $(PNR) -no_splash -exit -threads 4 scripts/clock_report.tcl 2>&1 \
 	    | tee $(CHECKS_DIR)/clock_report.log | grep --line-buffered '^clock_report:'
 	@tail -n 1 $(CHECKS_DIR)/clock_report.log | grep -qx 'clock_report: PASS' \

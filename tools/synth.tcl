@@ -38,6 +38,23 @@ set_dont_use {
     DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 }
 
+# Bar the cells that a kit update withdraws (SYNTH_DONT_USE_FILE, one name a line)
+if {[info exists ::env(SYNTH_DONT_USE_FILE)] && $::env(SYNTH_DONT_USE_FILE) ne ""} {
+    set withdrawn {}
+    set stream [open $::env(SYNTH_DONT_USE_FILE)]
+    while {[gets $stream line] >= 0} {
+        if {$line ne "" && ![string match #* $line]} {
+            lappend withdrawn $line
+        }
+    }
+    close $stream
+    if {![llength $withdrawn]} {
+        error "synth: no cell named in $::env(SYNTH_DONT_USE_FILE)"
+    }
+    set_dont_use $withdrawn
+    puts "synth: [llength $withdrawn] cells barred from $::env(SYNTH_DONT_USE_FILE)"
+}
+
 # Keep registers as the RTL names them
 set_register_policy keep
 set_keep_registers

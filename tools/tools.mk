@@ -18,10 +18,13 @@ tools-check:
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_NETLIST): tools/synth.tcl $(filter-out -,$(SDC_FILE)) $(RTL_FILES) design.json
+# SYNTH_DONT_USE_FILE names cells to bar on top of the script's own list.
+SYNTH_DONT_USE_FILE ?=
+
+$(SYNTH_NETLIST): tools/synth.tcl $(filter-out -,$(SDC_FILE)) $(RTL_FILES) design.json $(SYNTH_DONT_USE_FILE)
 	@echo "synth: $(TOP) by $(SYNTH)"
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_DONT_USE_FILE=$(abspath $(SYNTH_DONT_USE_FILE)) $(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@test -s $@
 
 # Lint
