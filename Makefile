@@ -34,7 +34,7 @@ include tools/checks.mk
 include flow/views.mk
 include eco/eco.mk
 
-.PHONY: own-checks own-checks-eco vt-mix lint synth equiv bench early-synth ci ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan signoff clean
+.PHONY: own-checks own-checks-eco vt-mix lint synth equiv bench early-synth ci ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-early-run signoff clean
 
 lint: lint-rtl
 
@@ -52,7 +52,7 @@ early-synth: $(SYNTH_NETLIST)
 	    || { echo "early: sign-off of the synthesized netlist did not end PARTIAL"; exit 1; }
 
 # Continuous integration
-ci: ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan
+ci: ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact
 	@echo "ci: every step passed"
 
 ci-signoff:
@@ -92,6 +92,57 @@ ci-floorplan: ci-place
 	@echo "ci: floorplan check"
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
+# The compact derivative through placement, with its own early sign-off
+ci-compact: ci-floorplan
+	@echo "ci: compact outline through global placement"
+	$(MAKE) compact-synth compact-place
+	$(MAKE) compact-placed-check compact-$(FLOORPLAN_CHECK_TARGET)
+	$(MAKE) compact-ci-early-run
+
+ci-early-run: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early 2>&1 | tee $(BUILD)/signoff_early.log
+	@tail -n 1 $(BUILD)/signoff_early.log | grep -Eq '^SIGNOFF PARTIAL ' \
+	    || { echo "ci: early sign-off of $(PLACED_DEF) did not end PARTIAL"; exit 1; }
+
+# Compact outline
+# ibc_search_compact takes the same RTL to a smaller die on the updated
+# kit. Every layout, check and view target of the baseline runs on it as
+# compact-TARGET, with its own build folder.
+COMPACT := build/ibc_search_compact
+COMPACT_SIGNOFF_CONFIG := signoff/ibc_search_compact.toml
+COMPACT_DERIVED := $(COMPACT)/banned_cells.txt $(COMPACT)/rc.tcl $(COMPACT)/rcx_patterns.rules
+COMPACT_VARS = BUILD=$(COMPACT) SYNTH_DIR=$(COMPACT)/synth SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) \
+  SYNTH_DONT_USE_FILE=$(COMPACT)/banned_cells.txt CHECKS_DIR=$(COMPACT)/checks \
+  LAYOUT_CONFIG=$(CURDIR)/flow/compact.mk \
+  LAYOUT_CONFIG_FILES="$(CURDIR)/flow/config.mk $(CURDIR)/flow/compact.mk" \
+  LAYOUT_WORK=$(CURDIR)/$(COMPACT)/pnr LAYOUT_FINAL=$(CURDIR)/$(COMPACT)/final \
+  LAYOUT_NETLIST=$(CURDIR)/$(COMPACT)/synth/$(TOP).v \
+  LAYOUT_RC=$(CURDIR)/$(COMPACT)/rc.tcl LAYOUT_RCX=$(CURDIR)/$(COMPACT)/rcx_patterns.rules \
+  LAYOUT_EXTRA_INPUTS=$(CURDIR)/$(COMPACT)/banned_cells.txt \
+  LAYOUT_PICTURE=$(CURDIR)/doc/ibc_search_compact_layout.png
+
+.PHONY: compact own-checks-compact
+
+$(COMPACT)/banned_cells.txt $(COMPACT)/replacements.tsv &: eco/banned_cells.py $(ECO_LIBERTY)
+	@mkdir -p $(COMPACT)
+	python3 eco/banned_cells.py --out $(COMPACT) $(ECO_LIBERTY)
+
+$(COMPACT)/rc.tcl $(COMPACT)/rcx_patterns.rules &: eco/scale_rc.py flow/rc.tcl $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules
+	@mkdir -p $(COMPACT)
+	python3 eco/scale_rc.py --lef $(ECO_TECH_LEF) $(foreach scale,$(ECO_CAP_SCALE),--scale $(scale)) \
+	    --rules $(ECO_KIT)/rcx_patterns.rules --rules-out $(COMPACT)/rcx_patterns.rules \
+	    --layer-rc flow/rc.tcl --kit-rc $(ECO_KIT)/setRC.tcl --layer-rc-out $(COMPACT)/rc.tcl
+
+compact-%: $(COMPACT_DERIVED)
+	$(MAKE) $* $(COMPACT_VARS)
+
+compact: compact-synth compact-final
+
+# The derivative keeps no banned cell, and its floorplan is its own.
+own-checks-compact: $(COMPACT_DERIVED)
+	$(MAKE) eco-check ECO_DIR=$(COMPACT) ECO_CHECK_NETLIST=$(COMPACT)/pnr/results/asap7/$(TOP)/base/6_final.v
+	$(MAKE) own-checks $(COMPACT_VARS)
+
 # Sign-off
 # Rebuilds the baseline and the ECO from clean build folders, then runs
 # every check and the own checks on both, and builds the hand-off views.
@@ -101,7 +152,7 @@ SIGNOFF_FLAGS ?=
 ECO_LAYOUT_RESULTS = $(ECO_RESULTS)
 
 signoff:
-	rm -rf $(BUILD) build/ibc_search_eco build/views build/checks build/checks_eco
+	rm -rf $(BUILD) build/ibc_search_eco $(COMPACT) build/views build/checks build/checks_eco
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
 	status=0; \
@@ -110,9 +161,13 @@ signoff:
 	$(MAKE) eco || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_eco.log || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
-	$(MAKE) views views-eco || status=1; \
+	$(MAKE) compact || status=1; \
+	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_compact.log || status=1; \
+	$(MAKE) own-checks-compact || status=1; \
+	$(MAKE) views views-eco views-compact || status=1; \
 	echo "signoff: ibc_search $$(tail -n 1 build/signoff.log)"; \
 	echo "signoff: ibc_search_eco $$(tail -n 1 build/signoff_eco.log)"; \
+	echo "signoff: ibc_search_compact $$(tail -n 1 build/signoff_compact.log)"; \
 	exit $$status
 
 # Own checks of what sign-off does not measure

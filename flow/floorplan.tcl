@@ -46,16 +46,52 @@ set hash_width [expr {[[$hash_table getMaster] getWidth] / $dbu}]
 
 # Every macro has its pins on the left edge, so MY turns them east.
 # A pin channel carries the read and write buses of the two banks that
-# face it.
-# The hash table stands 18.36 um off the west edge, which leaves rows of
-# 14 um beside its 4 um halo. A shorter row gets no tap.
-set pin_channel 25.0
-set hash_inset 18.36
-set west_column [expr {max($bank_width, $hash_inset + $hash_width)}]
-set pair_left [expr {$core_left + $west_column + $pin_channel}]
-set pair_pitch [expr {2 * $bank_width + $pin_channel}]
+# face it. The outline's settings come from the environment, and their
+# defaults are those of the baseline.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set pin_channel [setting IBC_PIN_CHANNEL 25.0]
+set hash_inset [setting IBC_HASH_INSET 18.36]
+set source_place [setting IBC_SOURCE_PLACE column]
 set north_y [expr {$core_top - $bank_height}]
 set south_y $core_bottom
+set hash_height [expr {[[$hash_table getMaster] getHeight] / $dbu}]
+
+# Place the source buffer and the hash table
+# In a column, the source buffer stands in the northwest corner over the
+# hash table, which stands 18.36 um off the west edge and so leaves rows
+# of 14 um beside its 4 um halo. A shorter row gets no tap. Where the core
+# is too low for both, the hash table takes the west column alone and the
+# source buffer leads the north row, with its pins turned west to the
+# pocket above the hash table.
+switch $source_place {
+  column {
+    if {$bank_height + $hash_height > $core_top - $core_bottom} {
+      error "floorplan: the core is too low for the source buffer over the hash table"
+    }
+    set west_column [expr {max($bank_width, $hash_inset + $hash_width)}]
+    set pair_left [expr {$core_left + $west_column + $pin_channel}]
+    place_macro -macro_name [$source_buffer getName] \
+      -location [list $core_left $north_y] -orientation MY
+  }
+  row {
+    set source_gap [setting IBC_SOURCE_GAP 4.32]
+    set source_x [expr {$core_left + $hash_inset + $hash_width + $source_gap}]
+    set pair_left [expr {$source_x + $bank_width}]
+    place_macro -macro_name [$source_buffer getName] \
+      -location [list $source_x $north_y] -orientation R0
+  }
+  default {
+    error "floorplan: IBC_SOURCE_PLACE is $source_place, not column or row"
+  }
+}
+place_macro -macro_name [$hash_table getName] \
+  -location [list [expr {$core_left + $hash_inset}] $south_y] -orientation MY
+set pair_pitch [expr {2 * $bank_width + $pin_channel}]
 
 # Place the window banks in two rows of face-to-face pairs
 dict for {index inst} $banks {
@@ -77,12 +113,6 @@ dict for {index inst} $banks {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
-# Place the source buffer and the hash table in the west column
-place_macro -macro_name [$source_buffer getName] \
-  -location [list $core_left $north_y] -orientation MY
-place_macro -macro_name [$hash_table getName] \
-  -location [list [expr {$core_left + $hash_inset}] $south_y] -orientation MY
-
 foreach inst [concat [dict values $banks] $source_buffer $hash_table] {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -97,7 +127,7 @@ foreach inst [concat [dict values $banks] $source_buffer $hash_table] {
 # this one column, beside the read buses of banks 0 and 4. Through the
 # datapath logic of the band and the cells of the channels, they
 # overflowed. Buffers may still be placed in it.
-set corridor_width 12.0
+set corridor_width [setting IBC_CORRIDOR 12.0]
 set bank_box [[dict get $banks 0] getBBox]
 set corridor [odb::dbBlockage_create $block [$bank_box xMax] [$core yMin] \
   [expr {[$bank_box xMax] + round($corridor_width * $dbu)}] [$core yMax]]
@@ -105,9 +135,54 @@ $corridor setSoft
 puts [format "floorplan: write bus corridor of %.1f um east of %.2f um" $corridor_width \
   [expr {[$bank_box xMax] / $dbu}]]
 
+# The east column holds the result stage, or nothing where the last
+# banks stand on the east edge. A column too narrow for tapped rows is an
+# error.
+# The east column holds the result stage, or nothing where the last
+# banks stand on the east edge. A column too narrow for tapped rows is an
+# error.
+# Hold each bank's read registers in the channel that its pins face
+# (IBC_READ_REGIONS). Placed by timing alone, registers of one bank went
+# to the far side of its neighbour, and their wires ran back over the
+# macro on M6 beside the pin edge, where its pins already take the tracks.
+if {[setting IBC_READ_REGIONS 0]} {
+  set groups [dict create]
+  dict for {index inst} $banks {
+    set key "[expr {($index % 4) / 2}]_[expr {$index < 4 ? "north" : "south"}]"
+    if {![dict exists $groups $key]} {
+      set box [$inst getBBox]
+      set pair [expr {($index % 4) / 2}]
+      set left [expr {round(($pair_left + $pair * $pair_pitch + $bank_width) * $dbu)}]
+      set right [expr {$left + round($pin_channel * $dbu)}]
+      set region [odb::dbRegion_create $block "read_registers_$key"]
+      $region setRegionType INCLUSIVE
+      odb::dbBox_create $region $left [$box yMin] $right [$box yMax]
+      dict set groups $key [odb::dbGroup_create $region "read_registers_$key"]
+    }
+    set group [dict get $groups $key]
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [[$iterm getNet] getITerms] {
+        set cell [$sink getInst]
+        if {$cell ne $inst && [$sink isInputSignal] && [[$cell getMaster] isSequential]} {
+          $group addInst $cell
+          incr count
+        }
+      }
+    }
+    puts "floorplan: $count read registers of bank $index held in channel $key"
+  }
+}
+
 set east_end [expr {$pair_left + 2 * $pair_pitch}]
-puts [format "floorplan: result stage east of %.2f um, %.2f um wide" \
-  $east_end [expr {$core_right - $east_end}]]
+set east_width [expr {$core_right - $east_end}]
+if {$east_width < -0.001 || ($east_width > 0.001 && $east_width < 14.0 + 4.0)} {
+  error [format "floorplan: the east column is %.2f um wide" $east_width]
+}
+puts [format "floorplan: result stage east of %.2f um, %.2f um wide" $east_end $east_width]
 puts [format "floorplan: datapath band from %.2f to %.2f um" \
   [expr {$south_y + $bank_height}] $north_y]
 
@@ -126,8 +201,10 @@ set die_height [expr {[$die dy] / $dbu}]
 set band_bottom [expr {$south_y + $bank_height}]
 set band_top $north_y
 
-# Put the source stream beside the source buffer
-set_io_pin_constraint -region "left:$north_y-$core_top" -group -order -pin_names [concat \
+# Put the source stream beside the source buffer, or in front of the
+# pocket above the hash table
+set source_bottom [expr {$source_place eq "row" ? $south_y + $hash_height + 2.0 : $north_y}]
+set_io_pin_constraint -region "left:$source_bottom-$core_top" -group -order -pin_names [concat \
   [get_ports {src_valid src_ready src_first}] [bus_ports src_data 256]]
 
 # Put the reconstruction stream, clock and reset level with the datapath band

@@ -1,6 +1,8 @@
 # Layout flow of ibc_search
 
-LAYOUT_CONFIG := $(CURDIR)/flow/config.mk
+LAYOUT_CONFIG ?= $(CURDIR)/flow/config.mk
+# Files whose settings the stage keys read, in the order the flow reads them
+LAYOUT_CONFIG_FILES ?= $(LAYOUT_CONFIG)
 LAYOUT_WORK ?= $(CURDIR)/build/ibc_search/pnr
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/ibc_search/base
 LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/ibc_search/base
@@ -10,6 +12,10 @@ LAYOUT_FINAL ?= $(CURDIR)/build/ibc_search/final
 LAYOUT_NETLIST ?= $(CURDIR)/build/ibc_search/synth/ibc_search.v
 LAYOUT_SDC ?= $(CURDIR)/flow/ibc_search.sdc
 LAYOUT_PICTURE ?= $(CURDIR)/doc/ibc_search_layout.png
+LAYOUT_RC ?= $(CURDIR)/flow/rc.tcl
+LAYOUT_RCX ?=
+# Files besides the settings that decide what the settings say
+LAYOUT_EXTRA_INPUTS ?=
 
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
@@ -34,20 +40,20 @@ define stage_key
 $(LAYOUT_KEYS)/$(1).key: $(if $(2),$(LAYOUT_KEYS)/$(2).key) FORCE
 	@mkdir -p $$(@D)
 	@{ $(if $(2),cat $(LAYOUT_KEYS)/$(2).key;) \
-	  awk '$$$$0 == "# $(3)" { exit } { print }' $(LAYOUT_CONFIG); \
+	  for file in $(LAYOUT_CONFIG_FILES); do awk '$$$$0 == "# $(3)" { exit } { print }' $$$$file; done; \
 	  cat $(4) /dev/null; } | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; \
 	  else mv $$@.new $$@; echo "layout: inputs of $(1) changed"; fi
 endef
 
 $(LAYOUT_KEYS)/synth.key: $(LAYOUT_NETLIST)
-$(eval $(call stage_key,synth,,Floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/rc.tcl))
+$(eval $(call stage_key,synth,,Floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_RC) $(LAYOUT_EXTRA_INPUTS)))
 $(eval $(call stage_key,floorplan,synth,Placement,flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/fastroute.tcl))
 $(eval $(call stage_key,place,floorplan,Clock tree,flow/scan_stitch.tcl))
 $(eval $(call stage_key,cts,place,Routing,flow/cts.tcl))
 $(eval $(call stage_key,grt,cts,Detailed routing,))
 $(eval $(call stage_key,route,grt,Finishing,flow/route.tcl))
-$(eval $(call stage_key,final,route,,))
+$(eval $(call stage_key,final,route,,$(LAYOUT_RCX)))
 
 .PHONY: FORCE
 FORCE:
@@ -110,7 +116,7 @@ paths:
 
 # Floorplan and scan check on the placed design
 layout-check: $(LAYOUT_RESULTS)/3_place.odb
-	LAYOUT_ODB=$< LAYOUT_CONFIG=$(LAYOUT_CONFIG) \
+	LAYOUT_ODB=$< LAYOUT_CONFIG=$(LAYOUT_CONFIG) LAYOUT_CONFIG_FILES="$(LAYOUT_CONFIG_FILES)" \
 	  $(PNR) -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl
 
 # Runtime of each step

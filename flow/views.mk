@@ -7,6 +7,9 @@ VIEWS_ECO_SOURCE ?= build/ibc_search_eco
 VIEWS_ECO_DIR ?= build/views/ibc_search_eco
 VIEWS_RULES ?=
 VIEWS_ECO_RULES ?= $(VIEWS_ECO_SOURCE)/rcx_patterns.rules
+VIEWS_COMPACT_SOURCE ?= build/ibc_search_compact/pnr/results/asap7/ibc_search/base
+VIEWS_COMPACT_DIR ?= build/views/ibc_search_compact
+VIEWS_COMPACT_RULES ?= build/ibc_search_compact/rcx_patterns.rules
 VIEWS_KIT_LIST ?= build/views/kit.txt
 VIEWS_CONFIG ?= $(CURDIR)/flow/config.mk
 VIEWS_SDC ?= flow/ibc_search.sdc
@@ -28,13 +31,16 @@ views_layout = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb $(VIEWS_TOP)
   $(VIEWS_TOP).def)) $(1)/6_final.odb)
 views_gds = $(firstword $(wildcard $(addprefix $(1)/,6_final.gds $(VIEWS_TOP).gds)) $(1)/6_final.gds)
 
-.PHONY: views views-eco views-check floorplan-picture
+.PHONY: views views-eco views-compact views-check floorplan-picture
 
 views: $(call views_files,$(VIEWS_DIR))
 	tclsh flow/views_check.tcl $(VIEWS_DIR)
 
 views-eco: $(call views_files,$(VIEWS_ECO_DIR))
 	tclsh flow/views_check.tcl $(VIEWS_ECO_DIR)
+
+views-compact: $(call views_files,$(VIEWS_COMPACT_DIR))
+	tclsh flow/views_check.tcl $(VIEWS_COMPACT_DIR)
 
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
 views-check:
@@ -141,6 +147,9 @@ $(eval $(call views_rules,$(VIEWS_SOURCE),$(VIEWS_DIR),$(VIEWS_RULES)))
 # The kit update of the ECO scales the wire capacitance, and make eco
 # writes the scaled extraction rules beside its DEF and GDS.
 $(eval $(call views_rules,$(VIEWS_ECO_SOURCE),$(VIEWS_ECO_DIR),$(VIEWS_ECO_RULES)))
+
+# The compact derivative is laid out on the updated kit from the start.
+$(eval $(call views_rules,$(VIEWS_COMPACT_SOURCE),$(VIEWS_COMPACT_DIR),$(VIEWS_COMPACT_RULES)))
 
 # Floorplan picture
 # The picture is drawn by OpenROAD's GUI, which can't read the router's

@@ -12,15 +12,21 @@ proc judge {ok item detail} {
   }
 }
 
-# Read the flow's settings
-set settings [dict create]
-set config [open $::env(LAYOUT_CONFIG)]
-while {[gets $config line] >= 0} {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
+# Read the flow's settings, a later file over an earlier one
+set settings [dict create IBC_SOURCE_PLACE column IBC_UTILIZATION {50 60}]
+set files $::env(LAYOUT_CONFIG)
+if {[info exists ::env(LAYOUT_CONFIG_FILES)] && $::env(LAYOUT_CONFIG_FILES) ne ""} {
+  set files $::env(LAYOUT_CONFIG_FILES)
 }
-close $config
+foreach file $files {
+  set config [open $file]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $config
+}
 
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
@@ -59,9 +65,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-judge [expr {$utilization >= 50 && $utilization <= 60}] utilization \
-  [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2), target 50 to 60%%" \
-    $utilization $cell_area $macro_area $core_area]
+lassign [dict get $settings IBC_UTILIZATION] low high
+judge [expr {$utilization >= $low && $utilization <= $high}] utilization \
+  [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2), target %s to %s%%" \
+    $utilization $cell_area $macro_area $core_area $low $high]
 
 # Macros by role
 set banks [dict create]
@@ -129,16 +136,28 @@ foreach {left right} {0 1 2 3 4 5 6 7} {
 judge [expr {[dict size $banks] == 8 && ![llength $bank_misses]}] "window banks" \
   [expr {[llength $bank_misses] ? [join $bank_misses ", "] : "MY/R0 pairs in the north row, R180/MX in the south row, channels of $min_channel um or more"}]
 
-if {$source_buffer ne ""} {
+# In a column, the source buffer stands in the northwest corner. In a row,
+# it leads the north row east of the hash table, with its pins turned west,
+# and bank 0 stands against its back.
+set source_place [dict get $settings IBC_SOURCE_PLACE]
+if {$source_buffer ne "" && $hash_table ne ""} {
   set box [$source_buffer getBBox]
-  judge [expr {[$source_buffer getOrient] eq "MY" && [at_edge [$box xMin] $core_left]
-    && [at_edge [$box yMax] $core_top]}] "source buffer" \
-    "[$source_buffer getOrient] at [um [$box xMin]] [um [$box yMin]]"
+  set hash_box [$hash_table getBBox]
+  if {$source_place eq "row"} {
+    set bank_box [[dict get $banks 0] getBBox]
+    set ok [expr {[$source_buffer getOrient] eq "R0" && [at_edge [$box yMax] $core_top]
+      && [$box xMin] >= [$hash_box xMax] + $halo_x * $dbu - $edge_tolerance
+      && [at_edge [$box xMax] [$bank_box xMin]]}]
+  } else {
+    set ok [expr {[$source_buffer getOrient] eq "MY" && [at_edge [$box xMin] $core_left]
+      && [at_edge [$box yMax] $core_top]}]
+  }
+  judge $ok "source buffer" "[$source_buffer getOrient] at [um [$box xMin]] [um [$box yMin]], $source_place"
 }
 if {$hash_table ne ""} {
   set box [$hash_table getBBox]
   set inset [um [expr {[$box xMin] - $core_left}]]
-  judge [expr {[$hash_table getOrient] eq "MY" && $inset >= $min_row + $halo_x - 0.01
+  judge [expr {[$hash_table getOrient] eq "MY" && ($inset >= $min_row + $halo_x - 0.01 || abs($inset) < 0.01)
     && [at_edge [$box yMin] $core_bottom]}] "hash table" \
     [format "%s, %.2f um from the west core edge" [$hash_table getOrient] $inset]
 }

@@ -1,0 +1,48 @@
+# Layout configuration of ibc_search_compact
+
+# The compact outline takes every setting of the baseline but those below.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+COMPACT_DIR := $(PROJECT_DIR)/build/ibc_search_compact
+
+# Libraries and corners
+# The layout starts on the updated kit: the wire capacitance is scaled,
+# and the withdrawn cells are barred from every repair on top of the
+# platform's own bars. The platform sets the bars after this file, so
+# they are held by override.
+export LAYER_PARASITICS_FILE = $(COMPACT_DIR)/rc.tcl
+override export RCX_RULES = $(COMPACT_DIR)/rcx_patterns.rules
+WITHDRAWN_CELLS := $(shell grep -v '^[#]' $(COMPACT_DIR)/banned_cells.txt 2>/dev/null)
+ifeq ($(strip $(WITHDRAWN_CELLS)),)
+$(error $(COMPACT_DIR)/banned_cells.txt is missing or empty)
+endif
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(WITHDRAWN_CELLS)
+
+# Floorplan
+# Square core of 65% utilization at the start of placement. The hash
+# table stands alone in the west column and the source buffer leads the
+# north row. The Plan of ibc_search, section Compact outline, derives the
+# widths.
+export DIE_AREA = 0 0 254.88 254.88
+export CORE_AREA = 4.32 4.32 250.56 250.56
+export IBC_SOURCE_PLACE = row
+export IBC_HASH_INSET = 0
+export IBC_SOURCE_GAP = 4.32
+export IBC_PIN_CHANNEL = 27.67
+export IBC_CORRIDOR = 8.0
+# Starting utilization that the floorplan check accepts, in percent
+export IBC_UTILIZATION = 60 70
+# The write bus and the read buses cross the north row on M6 where the
+# 78 um band is full. With 15% of M6 in reserve, six gcell edges beside
+# the macros' pin edges stayed one track over; 10% leaves none.
+export IBC_M6_ADJUSTMENT = 0.10
+
+# Placement
+
+# Clock tree
+
+# Routing
+
+# Detailed routing
+
+# Finishing
