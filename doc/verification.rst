@@ -83,8 +83,21 @@ bench:
 * A clock gate of one source store word inverted. The word then takes
   the same data half a cycle early. A monitor over all twelve runs saw
   no read of any store word at its writing edge in more than 76,000
-  writes, and a bounded proof of that invariant held for 52 cycles, but
-  the unbounded proof ran out of time. The mutant stays a survivor.
+  writes, and a bounded proof of that invariant held for 52 cycles.
+  ``tests/mutant_store13_clock_proof.py`` splits the proof in two. At
+  the ports of the source buffer, with both clock edges modelled and
+  ``scan_en`` low, k-induction (depth 8 half cycles) proves the mutant
+  equal to the design as long as entry 6 is not read at the edge that
+  writes word 13; without that assumption it finds the half-cycle
+  difference at once. The second part, that the scheduler, the hash
+  unit and the source buffer never make such a read, ran into the
+  20-minute limit of its PDR engine undecided, so the script ends FAIL
+  and the mutant stays a survivor. That second model holds
+  ``cfg_hash_en`` constant, takes the list-end flag as a free input and
+  builds its units with their own default parameters (four lanes), not
+  the three of the design. The script fails within seconds, with a
+  counterexample, on ``tests/cases/mutant_store13_clock_bad.patch``,
+  where word 13 takes the enable of word 12.
 
 Own checks
 ----------
