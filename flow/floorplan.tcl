@@ -224,8 +224,16 @@ set_io_pin_constraint -region "right:$band_bottom-$band_top" -group -order -pin_
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -region "top:[expr {$middle - 10}]-[expr {$middle + 10}]" -group -order \
   -pin_names [get_ports {ring_clk ring_rst_n ring_in ring_shift ring_load ring_out}]
-set_io_pin_constraint -region "bottom:[expr {$middle - 20}]-[expr {$middle + 20}]" \
-  -pin_names [concat [get_ports scan_en] [bus_ports scan_in 8] [bus_ports scan_out 8]]
+# A derivative keeps the scan pins in the order that the baseline's pin
+# placer chose (IBC_SCAN_ORDER, from west to east).
+set scan_order [setting IBC_SCAN_ORDER ""]
+if {$scan_order eq ""} {
+  set_io_pin_constraint -region "bottom:[expr {$middle - 20}]-[expr {$middle + 20}]" \
+    -pin_names [concat [get_ports scan_en] [bus_ports scan_in 8] [bus_ports scan_out 8]]
+} else {
+  set_io_pin_constraint -region "bottom:[expr {$middle - 20}]-[expr {$middle + 20}]" -group -order \
+    -pin_names [lmap name $scan_order {get_ports [string map {[ \\[ ] \\]} $name]}]
+}
 
 # The constraints stay in the database. The pins are placed after the
 # first global placement, next to the cells they serve.
