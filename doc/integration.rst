@@ -390,6 +390,47 @@ baseline's final DEF, and keeps the baseline's synthesized netlist as
 the reference of the equivalence check. Its bump assumption is the one
 given under Power.
 
-Note that the ECO has not yet been run on the three-lane baseline, so
-``build/ibc_search_eco/`` and its views do not exist yet. Until they do,
-integrate with the baseline views.
+Its hand-off views are written by ``make views-eco`` into
+``build/views/ibc_search_eco/``.
+
+Compact derivative
+------------------
+
+``ibc_search_compact`` is the same RTL on a die of 254.88 um square
+(64,964 um2), with its core from 4.32 um to 250.56 um on both axes. It
+is synthesized and laid out on the updated kit, with no banned cell and
+with the scaled wire capacitance, so it needs no ECO. Its build folder is
+``build/ibc_search_compact/``, its sign-off configuration
+``signoff/ibc_search_compact.toml``, and ``make views-compact`` writes
+its hand-off views into ``build/views/ibc_search_compact/``, in the same
+set of files as the baseline's. Any layout or check target of the
+baseline runs on it as ``make compact-TARGET``.
+
+The ports, the edges and the order within each group are those of the
+baseline, which its sign-off checks against the baseline's final DEF.
+The spans differ, as read from its final DEF:
+
+====== ============================================= ===== ======== =====================
+Edge   Ports                                         Count Layer    Span (um)
+====== ============================================= ===== ======== =====================
+west   ``pv_*``                                      66    M4       y 5.05 to 20.65
+west   ``rec_*``, ``clk``, ``rst_n``                 261   M4       y 103.93 to 166.33
+west   ``src_*``                                     259   M4       y 187.69 to 249.61
+east   ``res_*``                                     98    M4       y 88.33 to 111.61
+north  ``ring_*``                                    6     M7       x 117.46 to 118.74
+south  ``scan_en``, ``scan_in``, ``scan_out``        17    M5, M7   x 107.47 to 146.65
+====== ============================================= ===== ======== =====================
+
+The hash table stands against the west edge, so the PV and
+reconstruction pins lie in front of it, and the block's own wires cross
+it on M6. The source stream lies north of it.
+
+The mesh is that of the baseline, placed from the core origin, so its
+straps lie at the same positions from the die origin and end at the
+smaller core. The drop analysis keeps the bump assumption of the Power
+section, fixed to the die origin: 25 VDD bumps (x = 21.82 to 221.82 um,
+y = 9.32 to 209.32 um) and 25 VSS bumps (x and y = 34.32 to 234.32 um)
+fall on the die, each fed at up to three points along its M9 strap
+(``scripts/bump_points.py`` prints them). The north edge lies 45.6 um
+above the last VDD bump row.
+

@@ -480,6 +480,79 @@ utilization      53% at the start     53.4% at the start of           placement 
                                                                       41325 um^2 56% utilization"
 ================ ==================== =============================== ===============================
 
+Compact outline
+---------------
+
+``ibc_search_compact`` takes the same RTL to a die of 254.88 um square
+(core 246.24 um, 4.32 um margins) on the updated kit of the Kit update
+section. It is synthesized with the withdrawn cells barred, and its
+layout is timed with the scaled wire capacitance from the start. Its
+cells take 39,528 um2 with the macros at the start of placement, 65.2%
+of the 60,634 um2 core.
+
+The two rows of banks leave a band of 246.24 - 2 x 84 = 78.24 um
+(y = 88.32 to 166.56 um). The hash table (166.6 um) and the source
+buffer (84 um) no longer fit one above the other in a column of
+246.24 um, so the hash table stands alone in the west column, flush with
+the west edge, and the source buffer leads the north row in R0 with its
+pins turned west. Across the die, the widths then add up as
+
+    20.33 (hash) + g + 33.25 (source) + 2 x (2 x 33.25 + c) + e = 246.24 um,
+
+so 2c + e = 191.34 - 166.25 - g. The gap g between the hash table and
+the source buffer is one halo and two rows of the 2.16 um grid,
+g = 4.32 um. An east column with tapped rows needs 14 um of rows and two
+4 um halos, which would leave channels of 16.7 um, so the east banks
+stand on the east edge (e = 0) and each pin channel is c = 27.67 um.
+
+A channel must hold rows of at least 14 um between the two 4 um halos,
+so 22 um at the least. Its routing need is that of the pins of its two
+banks: 512 read bits, the 256 write bits (each joins the two facing
+pins across the channel) and 20 address and control bits, about 790
+signals that turn vertical at the pin edges. M3, M5 and M7 give
+1 / 0.036 + 1 / 0.048 + 1 / 0.064 = 64 vertical tracks per um, or about
+49 after the global router's reserve and the straps, so the signals need
+about 16 um of channel. The 27.67 um channel keeps 8 um of it as the
+write bus corridor (12 um in the baseline) and leaves 15.67 um of rows
+beside bank 1 and bank 5 for the read registers.
+
+The band carries the read buses of both channels to the alignment and
+the lanes, and the write bus from the west. Its M4 and M6 give
+78.24 / 0.048 + 78.24 / 0.064 = 2,852 horizontal tracks, about 2,420 at
+the 15% reserve. The read buses of one side (1,024 bits) and the write
+bus make about 53% of that at a cut, against 40% in the 104 um band of
+the baseline. With no east column, the result stage lies at the east end
+of the band, next to the result pins.
+
+The pin groups keep their edges and order. The source stream lies in
+front of the pocket north of the hash table (y = 172.92 um to the core
+top), and the reconstruction and PV streams lie in front of the hash
+table, whose M6 they cross. The ring and scan pins stay in the middle of
+the north and south edges.
+
+The macros stand at these lower-left corners:
+
+============ ======== ========= =========
+Macro        Orient   x (um)    y (um)
+============ ======== ========= =========
+hash table   MY       4.32      4.32
+source       R0       28.97     166.56
+bank 0       MY       62.22     166.56
+bank 1       R0       123.14    166.56
+bank 2       MY       156.39    166.56
+bank 3       R0       217.31    166.56
+bank 4       R180     62.22     4.344
+bank 5       MX       123.14    4.344
+bank 6       R180     156.39    4.344
+bank 7       MX       217.31    4.344
+============ ======== ========= =========
+
+The power grid is that of the baseline, placed from the core origin, and
+the bump grid stays fixed to the die origin, so that the feed points of
+the drop analysis follow the smaller die (VDD bumps at x = 21.82 to
+221.82 um, VSS at 34.32 to 234.32 um). The trials that decided these
+widths are in the run records.
+
 I/O budgets
 -----------
 

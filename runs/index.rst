@@ -3,8 +3,8 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it, but for runs 06, E01 and 1.0, whose figures are the sign-off
-command's. Run 04's area is that of the three-lane netlist, macros
+reports it, but for runs 06, E01, 1.0 and C01, whose figures are the
+sign-off command's. Run 04's area is that of the three-lane netlist, macros
 included. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command.
 
@@ -28,6 +28,10 @@ E01   kit-update ECO on run 06  GDS, full      +127.9 ps  0        +1.9 ps  n/a 
 1.0   release run of 0d3e2d6,   GDS, release   +114.6 ps  0        +1.4 ps  0         0     41,325
       clean clone, both         sign-off PASS  (ECO       (ECO
       databases                 for both       +127.9)    +1.9)
+07    compact outline trials    global route   +59.8 to   n/a      +3.0 to  0 to      n/a   n/a
+      T1 to T15 (side folders)                 +99.6 ps            +8.1 ps  1,058
+C01   compact derivative,       GDS, full      +59.7 ps   0        +5.6 ps  0         0     41,785
+      254.88 um die             sign-off PASS
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
@@ -41,3 +45,5 @@ Records:
    run05_power_grid
    run06_three_lanes
    eco01_kit_update
+   run07_compact_floorplan
+   compact01_derivative

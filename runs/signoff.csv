@@ -17,6 +17,24 @@ ibc_search,setup_slack_ns,0.114596
 ibc_search,synth_cells,61017
 ibc_search,timed_endpoints,79312
 ibc_search,wire_length_um,1.19562e+06
+ibc_search_compact,bench_lanes,3
+ibc_search_compact,bench_pv_latency_cycles,12
+ibc_search_compact,bench_sb_candidates,22656
+ibc_search_compact,bench_sb_cycles,7818
+ibc_search_compact,candidates_per_lane,7552
+ibc_search_compact,cell_area_um2,13098.3
+ibc_search_compact,core_area_um2,60634.1
+ibc_search_compact,die_area_um2,64963.8
+ibc_search_compact,excepted_endpoints,272
+ibc_search_compact,exceptions,13
+ibc_search_compact,hold_slack_ns,0.00562
+ibc_search_compact,max_delays_ns,11
+ibc_search_compact,period_ns,1
+ibc_search_compact,power_mw,128.911
+ibc_search_compact,setup_slack_ns,0.059654
+ibc_search_compact,synth_cells,62640
+ibc_search_compact,timed_endpoints,79312
+ibc_search_compact,wire_length_um,1.13416e+06
 ibc_search_eco,bench_lanes,3
 ibc_search_eco,bench_pv_latency_cycles,12
 ibc_search_eco,bench_sb_candidates,22656
