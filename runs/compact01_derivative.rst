@@ -48,4 +48,6 @@ output after reset, the clock report (port registers within 19.1 ps of
 the mean), SLVT 5.46%, and all 13 floorplan checks at 67.7% utilization
 of the placed design. ``make views-compact`` wrote and checked the
 hand-off views. A release run of all three levels from a clean checkout
-was not made.
+was not part of this run. It was made later as release 1.1 (commit
+d546d80, row 1.1 of the run table), which rebuilt this layout and gave
+every figure above unchanged.

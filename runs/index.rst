@@ -3,7 +3,7 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it, but for runs 06, E01, 1.0 and C01, whose figures are the
+reports it, but for runs 06, E01, 1.0, C01 and 1.1, whose figures are the
 sign-off command's. Run 04's area is that of the three-lane netlist, macros
 included. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command.
@@ -32,6 +32,11 @@ E01   kit-update ECO on run 06  GDS, full      +127.9 ps  0        +1.9 ps  n/a 
       T1 to T15 (side folders)                 +99.6 ps            +8.1 ps  1,058
 C01   compact derivative,       GDS, full      +59.7 ps   0        +5.6 ps  0         0     41,785
       254.88 um die             sign-off PASS
+1.1   release run of d546d80,   GDS, release   +114.6 ps  0        +1.4 ps  0         0     41,325
+      clean clone beside the    sign-off PASS
+      locked limits, all three  for all three
+      levels; ECO and compact
+      figures equal E01 and C01
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
