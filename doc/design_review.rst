@@ -85,9 +85,9 @@ contains it.
      - The group shapes for 3, 5 and 6 lanes did not fit the read tile.
      - Each lane count has a group shape of its own, and 5 lanes is not
        offered.
-     - PVs at every column phase modulo 8 with 4 lanes (test
-       ``directed``). The 3 and 6 lane builds are not part of this
-       release, so that part stays open.
+     - PVs at every column phase modulo 8 at three lanes, the design's
+       default, and at four (test ``directed``). Six lanes are not
+       built, so that part stays open.
    * - R8
      - high
      - A second PV beat one cycle after the first reloaded the only PV
@@ -135,8 +135,8 @@ contains it.
        equivalence proof. The baseline gives a reason for each entry
        of its cell list, bars none of these cells in advance, and keeps
        about 30 ps of setup margin at the slow corner.
-     - Banned-instance count of the ECO and its sign-off run, which has
-       not been run yet.
+     - Banned-instance count of the ECO (none) and its sign-off runs
+       (Run records, ECO 01, and the release runs).
    * - R13
      - medium
      - Repeated PV first reads and refresh reads of single blocks cut
@@ -267,7 +267,7 @@ contains it.
        loads 118 at 4K60 (Integration notes for ibc_search, section
        Configuration). The 160 cycles of block and superblock changes
        are measured, not derived.
-     - Cycles per superblock at a budget of 118, 7,818 at four lanes
+     - Cycles per superblock at a budget of 118, 7,818 at three lanes
        (test ``workload``).
    * - R26
      - medium

@@ -121,6 +121,18 @@ instead by one period of its clock from the pin to its synchronizer
 (1 ns for ``rst_n`` in normal operation, 10 ns for ``ring_rst_n``), and
 hold is not checked on them.
 
+The worst hold slack inside the block is small at the fast corner:
++1.4 ps in the baseline, +1.9 ps in the ECO database and +5.6 ps in the
+compact derivative (release 1.1). It was measured on the block alone,
+with the clock at the ``clk`` pin as the block's constraints give it and
+with the block's own parasitics. A timing run of the encoder core with
+the block's netlist and SPEF has not been made here. Any difference that
+the chip brings to the block's paths, such as other coupling at its
+edge or a slower clock edge at the pin, comes straight off that margin.
+Time hold through the block in the chip's sign-off, flat or with the
+fast Liberty model. A miss on a path inside the block is repaired in the
+block's layout.
+
 Resets
 ------
 
