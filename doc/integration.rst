@@ -133,6 +133,30 @@ Time hold through the block in the chip's sign-off, flat or with the
 fast Liberty model. A miss on a path inside the block is repaired in the
 block's layout.
 
+The input hold margin rests on the driver in the constraints. Each
+session that writes a Liberty model reports the block's worst slacks and
+the worst hold path of each clock without a driving cell, that is with
+an ideal edge at every input pin and a minimum input delay of 0
+(``make views``; the figures here are from the release 1.1 run and
+from the same sessions run again on the same layouts with the path
+report added). At the fast corner the worst hold slack then reads
+-8.0 ps in the baseline and -9.1 ps in the ECO database, on
+``src_data[90]`` into its port register ``u_source.port_data_q[90]``,
+whose clock comes through the port clock gate about 18 ps after the
+mean arrival; the typical sessions read -2.4 ps and -2.2 ps on the same
+path. On ``ring_clk`` the worst is ``scan_in[7]`` at -2.9 ps in the
+baseline's fast session. The compact derivative reads +3.3 ps at the
+fast corner (``rec_data[74]``). With the ``BUFx4_ASAP7_75t_L`` driver of
+the constraints every path passes in sign-off (worst hold +1.4 ps at
+FF in the baseline). An input source of the encoder core therefore
+needs at least 10 ps of minimum delay after the mean clock arrival at
+the fast corner, which a register's clock-to-output delay gives; a
+source that is faster than the ``BUFx4_ASAP7_75t_L`` driver at 0 ps
+does not meet it. The fast Liberty models carry the hold requirement
+of every input as an arc (157 ps after the ``clk`` edge at the pin for
+``src_data[90]`` at the smallest slews in the baseline), so the chip's
+timing run checks it against the real source.
+
 Resets
 ------
 

@@ -24,6 +24,9 @@ source $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# The worst hold path of each clock, since these sessions have no driving
+# cell and the input paths are faster here than in sign-off
+report_checks -path_delay min -group_path_count 1 -fields {slew cap} -digits 1
 
 # Write the timing model
 write_timing_model -library_name ibc_search_$corner $::env(VIEWS_LIBERTY)
