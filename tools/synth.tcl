@@ -95,7 +95,13 @@ if {$sdc_file ne "-"} {
 
 # Build
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+# SYNTH_OPTIONS adds options of the build, such as the effort of a level
+set options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+    set options $::env(SYNTH_OPTIONS)
+    puts "synth: options $options"
+}
+synthesize -stages $out_dir/stages {*}$options
 write_netlist -flat -paths $out_dir/$top.v
 
 # Report

@@ -21,6 +21,11 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 # SYNTH_DONT_USE_FILE names cells to bar on top of the script's own list.
 SYNTH_DONT_USE_FILE ?=
 
+# The 1.2 GHz grade builds at the highest effort. At the medium effort the
+# estimate missed 833 ps by 51 ps, at high by 30 and at max by 27, with the
+# worst path inside the block at +18 ps at high and +35 ps at max.
+FAST_SYNTH_OPTIONS := -effort max
+
 $(SYNTH_NETLIST): tools/synth.tcl $(filter-out -,$(SDC_FILE)) $(RTL_FILES) design.json $(SYNTH_DONT_USE_FILE)
 	@echo "synth: $(TOP) by $(SYNTH)"
 	@mkdir -p $(SYNTH_DIR)
