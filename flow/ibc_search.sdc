@@ -44,11 +44,23 @@ proc ibc_cells {pattern} {
 }
 
 # Clocks
+# A level names its functional core period in ps in IBC_CORE_PERIOD_PS:
+# 1000 by default, 833 for the 1.2 GHz grade. Scan shift runs at 100 MHz
+# in every level.
+if {[info exists ::env(IBC_CORE_PERIOD_PS)] && $::env(IBC_CORE_PERIOD_PS) ne ""} {
+    set ibc_func_period $::env(IBC_CORE_PERIOD_PS)
+} else {
+    set ibc_func_period 1000
+}
+if {![string is double -strict $ibc_func_period] || $ibc_func_period <= 0} {
+    error "ibc_search.sdc: IBC_CORE_PERIOD_PS is not a period in ps: $ibc_func_period"
+}
 if {$ibc_mode eq "func"} {
-    set ibc_core_period 1000
+    set ibc_core_period $ibc_func_period
 } else {
     set ibc_core_period 10000
 }
+puts "ibc_search.sdc: clk period $ibc_core_period ps"
 set ibc_ring_period 10000
 create_clock -name clk -period $ibc_core_period [ibc_ports clk]
 create_clock -name ring_clk -period $ibc_ring_period [ibc_ports ring_clk]
@@ -118,7 +130,7 @@ set_false_path -hold -from [ibc_ports ring_rst_n]
 # The two clocks are asynchronous. Each crossing is bounded by one functional core
 # period, which also holds the skew between the Gray bits of the taken tag well
 # under a ring_clk period, and hold is not checked across them.
-set ibc_crossing 1000
+set ibc_crossing $ibc_func_period
 
 # Shadow into pending
 # The shadow holds still from the request until the acknowledge, and the
