@@ -76,7 +76,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # 3.5 um off its pin edge. M6 is the only horizontal signal layer over a
 # macro, and the write bus and the west streams cross the macros on it,
 # so the macros take their own M6 straps at twice the core pitch, in
-# place of the core's.
+# place of the core's, or at IBC_MACRO_M6_PITCH where a level sets it.
+set macro_m6_pitch 10.8
+if {[info exists ::env(IBC_MACRO_M6_PITCH)] && $::env(IBC_MACRO_M6_PITCH) ne ""} {
+  set macro_m6_pitch $::env(IBC_MACRO_M6_PITCH)
+}
 foreach {grid cells offset} {
   banks fakeram7_256x256 2.7
   hash_table fakeram7_2048x39 0.3
@@ -84,11 +88,12 @@ foreach {grid cells offset} {
   define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE \
     -halo {2.0 2.0 2.0 2.0}
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset
-  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_m6_pitch \
+    -offset 0.513
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
 }
 
-puts "pdn: M1 and M2 rails, M5 and M6 straps at 5.4 um (M6 at 10.8 over the macros),\
+puts "pdn: M1 and M2 rails, M5 and M6 straps at 5.4 um (M6 at $macro_m6_pitch over the macros),\
   M7 at 12.5 um, M8 at $m8_pitch um and M9 at $m9_pitch um, $mesh_width um wide"
