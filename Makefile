@@ -104,34 +104,46 @@ ci-early-run: $(PLACED_DEF)
 	@tail -n 1 $(BUILD)/signoff_early.log | grep -Eq '^SIGNOFF PARTIAL ' \
 	    || { echo "ci: early sign-off of $(PLACED_DEF) did not end PARTIAL"; exit 1; }
 
-# Compact outline
+# Levels on the updated kit
 # ibc_search_compact takes the same RTL to a smaller die on the updated
-# kit. Every layout, check and view target of the baseline runs on it as
-# compact-TARGET, with its own build folder.
+# kit, and ibc_search_fast takes the compact outline to a 1.2 GHz clock.
+# Every layout, check and view target of the baseline runs on each as
+# LEVEL-TARGET (compact-TARGET, fast-TARGET), with its own build folder.
+# $(1) is the build folder, $(2) the sign-off configuration, $(3) the
+# layout settings after flow/config.mk, $(4) the layout picture and $(5)
+# the functional core period in ps.
+level_derived = $(1)/banned_cells.txt $(1)/rc.tcl $(1)/rcx_patterns.rules
+level_vars = BUILD=$(1) SYNTH_DIR=$(1)/synth SIGNOFF_CONFIG=$(2) \
+  SYNTH_DONT_USE_FILE=$(1)/banned_cells.txt CHECKS_DIR=$(1)/checks \
+  LAYOUT_CONFIG=$(CURDIR)/$(lastword $(3)) \
+  LAYOUT_CONFIG_FILES="$(CURDIR)/flow/config.mk $(foreach file,$(3),$(CURDIR)/$(file))" \
+  LAYOUT_WORK=$(CURDIR)/$(1)/pnr LAYOUT_FINAL=$(CURDIR)/$(1)/final \
+  LAYOUT_NETLIST=$(CURDIR)/$(1)/synth/$(TOP).v \
+  LAYOUT_RC=$(CURDIR)/$(1)/rc.tcl LAYOUT_RCX=$(CURDIR)/$(1)/rcx_patterns.rules \
+  LAYOUT_EXTRA_INPUTS=$(CURDIR)/$(1)/banned_cells.txt \
+  LAYOUT_PICTURE=$(CURDIR)/$(4) IBC_CORE_PERIOD_PS=$(5)
+
+# The withdrawn cells and the scaled extraction of the updated kit
+define level_rules
+$(1)/banned_cells.txt $(1)/replacements.tsv &: eco/banned_cells.py $$(ECO_LIBERTY)
+	@mkdir -p $(1)
+	python3 eco/banned_cells.py --out $(1) $$(ECO_LIBERTY)
+
+$(1)/rc.tcl $(1)/rcx_patterns.rules &: eco/scale_rc.py flow/rc.tcl $$(ECO_KIT)/setRC.tcl $$(ECO_KIT)/rcx_patterns.rules
+	@mkdir -p $(1)
+	python3 eco/scale_rc.py --lef $$(ECO_TECH_LEF) $$(foreach scale,$$(ECO_CAP_SCALE),--scale $$(scale)) \
+	    --rules $$(ECO_KIT)/rcx_patterns.rules --rules-out $(1)/rcx_patterns.rules \
+	    --layer-rc flow/rc.tcl --kit-rc $$(ECO_KIT)/setRC.tcl --layer-rc-out $(1)/rc.tcl
+endef
+
+# Compact outline
 COMPACT := build/ibc_search_compact
 COMPACT_SIGNOFF_CONFIG := signoff/ibc_search_compact.toml
-COMPACT_DERIVED := $(COMPACT)/banned_cells.txt $(COMPACT)/rc.tcl $(COMPACT)/rcx_patterns.rules
-COMPACT_VARS = BUILD=$(COMPACT) SYNTH_DIR=$(COMPACT)/synth SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) \
-  SYNTH_DONT_USE_FILE=$(COMPACT)/banned_cells.txt CHECKS_DIR=$(COMPACT)/checks \
-  LAYOUT_CONFIG=$(CURDIR)/flow/compact.mk \
-  LAYOUT_CONFIG_FILES="$(CURDIR)/flow/config.mk $(CURDIR)/flow/compact.mk" \
-  LAYOUT_WORK=$(CURDIR)/$(COMPACT)/pnr LAYOUT_FINAL=$(CURDIR)/$(COMPACT)/final \
-  LAYOUT_NETLIST=$(CURDIR)/$(COMPACT)/synth/$(TOP).v \
-  LAYOUT_RC=$(CURDIR)/$(COMPACT)/rc.tcl LAYOUT_RCX=$(CURDIR)/$(COMPACT)/rcx_patterns.rules \
-  LAYOUT_EXTRA_INPUTS=$(CURDIR)/$(COMPACT)/banned_cells.txt \
-  LAYOUT_PICTURE=$(CURDIR)/doc/ibc_search_compact_layout.png
+COMPACT_DERIVED := $(call level_derived,$(COMPACT))
+COMPACT_VARS = $(call level_vars,$(COMPACT),$(COMPACT_SIGNOFF_CONFIG),flow/compact.mk,doc/ibc_search_compact_layout.png,1000)
+$(eval $(call level_rules,$(COMPACT)))
 
-.PHONY: compact own-checks-compact
-
-$(COMPACT)/banned_cells.txt $(COMPACT)/replacements.tsv &: eco/banned_cells.py $(ECO_LIBERTY)
-	@mkdir -p $(COMPACT)
-	python3 eco/banned_cells.py --out $(COMPACT) $(ECO_LIBERTY)
-
-$(COMPACT)/rc.tcl $(COMPACT)/rcx_patterns.rules &: eco/scale_rc.py flow/rc.tcl $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules
-	@mkdir -p $(COMPACT)
-	python3 eco/scale_rc.py --lef $(ECO_TECH_LEF) $(foreach scale,$(ECO_CAP_SCALE),--scale $(scale)) \
-	    --rules $(ECO_KIT)/rcx_patterns.rules --rules-out $(COMPACT)/rcx_patterns.rules \
-	    --layer-rc flow/rc.tcl --kit-rc $(ECO_KIT)/setRC.tcl --layer-rc-out $(COMPACT)/rc.tcl
+.PHONY: compact own-checks-compact fast own-checks-fast
 
 compact-%: $(COMPACT_DERIVED)
 	$(MAKE) $* $(COMPACT_VARS)
@@ -142,6 +154,24 @@ compact: compact-synth compact-final
 own-checks-compact: $(COMPACT_DERIVED)
 	$(MAKE) eco-check ECO_DIR=$(COMPACT) ECO_CHECK_NETLIST=$(COMPACT)/pnr/results/asap7/$(TOP)/base/6_final.v
 	$(MAKE) own-checks $(COMPACT_VARS)
+
+# 1.2 GHz grade of the compact outline
+FAST := build/ibc_search_fast
+FAST_SIGNOFF_CONFIG := signoff/ibc_search_fast.toml
+FAST_PERIOD_PS := 833
+FAST_DERIVED := $(call level_derived,$(FAST))
+FAST_VARS = $(call level_vars,$(FAST),$(FAST_SIGNOFF_CONFIG),flow/compact.mk flow/fast.mk,doc/ibc_search_fast_layout.png,$(FAST_PERIOD_PS)) \
+  SYNTH_OPTIONS="$(FAST_SYNTH_OPTIONS)"
+$(eval $(call level_rules,$(FAST)))
+
+fast-%: $(FAST_DERIVED)
+	$(MAKE) $* $(FAST_VARS)
+
+fast: fast-synth fast-final
+
+own-checks-fast: $(FAST_DERIVED)
+	$(MAKE) eco-check ECO_DIR=$(FAST) ECO_CHECK_NETLIST=$(FAST)/pnr/results/asap7/$(TOP)/base/6_final.v
+	$(MAKE) own-checks $(FAST_VARS)
 
 # Sign-off
 # Rebuilds the baseline and the ECO from clean build folders, then runs

@@ -3,18 +3,19 @@
 # The compact outline takes every setting of the baseline but those below.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-COMPACT_DIR := $(PROJECT_DIR)/build/ibc_search_compact
+# A level built on these settings names its own build folder first.
+IBC_LEVEL_DIR ?= $(PROJECT_DIR)/build/ibc_search_compact
 
 # Libraries and corners
 # The layout starts on the updated kit: the wire capacitance is scaled,
 # and the withdrawn cells are barred from every repair on top of the
 # platform's own bars. The platform sets the bars after this file, so
 # they are held by override.
-export LAYER_PARASITICS_FILE = $(COMPACT_DIR)/rc.tcl
-override export RCX_RULES = $(COMPACT_DIR)/rcx_patterns.rules
-WITHDRAWN_CELLS := $(shell grep -v '^[#]' $(COMPACT_DIR)/banned_cells.txt 2>/dev/null)
+export LAYER_PARASITICS_FILE = $(IBC_LEVEL_DIR)/rc.tcl
+override export RCX_RULES = $(IBC_LEVEL_DIR)/rcx_patterns.rules
+WITHDRAWN_CELLS := $(shell grep -v '^[#]' $(IBC_LEVEL_DIR)/banned_cells.txt 2>/dev/null)
 ifeq ($(strip $(WITHDRAWN_CELLS)),)
-$(error $(COMPACT_DIR)/banned_cells.txt is missing or empty)
+$(error $(IBC_LEVEL_DIR)/banned_cells.txt is missing or empty)
 endif
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(WITHDRAWN_CELLS)
 
