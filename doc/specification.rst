@@ -208,6 +208,41 @@ other PV beat was accepted in the cycle before. The PV first read has
 priority over every other window access and the PV cost message over
 every best message.
 
+Speed grades
+------------
+
+The block is built from one RTL at two core clocks. The standard grade
+runs ``clk`` at 1.0 GHz and serves 4K60. The fast grade
+(``ibc_search_fast``, on the compact outline) runs ``clk`` at 1.2 GHz,
+a period of 833 ps, and serves 4K72. At 4K72 a frame holds 2,040
+superblocks, so an encoder core must finish 146,880 superblocks a second.
+At 8,000 cycles a superblock with 2% for frame overhead, as at 4K60,
+this takes 1.199 GHz.
+
+Every cycle count on this page holds in both grades. In the fast grade
+the PV latency of 12 cycles is 10.0 ns, and a superblock of 8,000 cycles
+takes 6.67 us.
+
+The port budgets are times, not shares of the period, because they are
+the neighbours' clock-to-output delay and wire. They are the same in
+both grades:
+
+=================================== ============ ============
+Ports                               Input delay  Output delay
+=================================== ============ ============
+west streams (rec, src, pv)         400 ps       450 ps
+result link (res)                   400 ps       450 ps
+configuration ring (``ring_clk``)   5 ns         5 ns
+=================================== ============ ============
+
+Scan shift and the configuration ring run at 100 MHz in both grades. The
+clock uncertainty is 30 ps for setup and 8 ps for hold in both grades.
+
+The SRAM views have no characterized power, so the power of the block
+rests on an estimate for each macro that scales with the clock. At
+1.2 GHz it is 7.2 mW for each 256x256 macro and 4.8 mW for the hash
+table (6.0 mW and 4.0 mW at 1.0 GHz).
+
 Resets
 ------
 
