@@ -106,7 +106,9 @@ picture:
 	rm -f $(LAYOUT_RESULTS)/$$stage.odb.def; \
 	$(LAYOUT_MAKE) $$stage.odb.def && \
 	LAYOUT_DEF=$(LAYOUT_RESULTS)/$$stage.odb.def LAYOUT_PICTURE=$(LAYOUT_PICTURE) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(CURDIR)/flow/picture.tcl
+	  $${PYTHON_EXE:-python3} $(CURDIR)/flow/picture.py > $(LAYOUT_WORK)/picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_WORK)/picture.log; echo "layout: picture failed, see $(LAYOUT_WORK)/picture.log"; exit 1; }; \
+	grep '^picture:' $(LAYOUT_WORK)/picture.log
 
 # Worst setup paths at the slow corner of a stage
 PATHS_STAGE ?= 3_place
