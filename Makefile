@@ -17,6 +17,8 @@ PERIOD_NS := $(call design_field,d["clocks"][0]["period_ns"])
 SDC_FILE := flow/ibc_search.sdc
 BUILD := build/$(TOP)
 SIGNOFF_CONFIG := signoff/ibc_search.toml
+# Functional core period of the 1.2 GHz grade, in ps
+FAST_PERIOD_PS := 833
 
 -include flow/flow.mk
 
@@ -34,7 +36,7 @@ include tools/checks.mk
 include flow/views.mk
 include eco/eco.mk
 
-.PHONY: own-checks own-checks-eco vt-mix lint synth equiv bench early-synth ci ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-early-run signoff clean
+.PHONY: own-checks own-checks-eco vt-mix lint synth equiv bench early-synth ci ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast ci-early-run signoff clean
 
 lint: lint-rtl
 
@@ -52,7 +54,7 @@ early-synth: $(SYNTH_NETLIST)
 	    || { echo "early: sign-off of the synthesized netlist did not end PARTIAL"; exit 1; }
 
 # Continuous integration
-ci: ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact
+ci: ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast
 	@echo "ci: every step passed"
 
 ci-signoff:
@@ -98,6 +100,13 @@ ci-compact: ci-floorplan
 	$(MAKE) compact-synth compact-place
 	$(MAKE) compact-placed-check compact-$(FLOORPLAN_CHECK_TARGET)
 	$(MAKE) compact-ci-early-run
+
+# The 1.2 GHz grade through placement, with its own early sign-off
+ci-fast: ci-compact
+	@echo "ci: 1.2 GHz grade through global placement"
+	$(MAKE) fast-synth fast-place
+	$(MAKE) fast-placed-check fast-$(FLOORPLAN_CHECK_TARGET)
+	$(MAKE) fast-ci-early-run
 
 ci-early-run: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early 2>&1 | tee $(BUILD)/signoff_early.log
@@ -158,7 +167,6 @@ own-checks-compact: $(COMPACT_DERIVED)
 # 1.2 GHz grade of the compact outline
 FAST := build/ibc_search_fast
 FAST_SIGNOFF_CONFIG := signoff/ibc_search_fast.toml
-FAST_PERIOD_PS := 833
 FAST_DERIVED := $(call level_derived,$(FAST))
 FAST_VARS = $(call level_vars,$(FAST),$(FAST_SIGNOFF_CONFIG),flow/compact.mk flow/fast.mk,doc/ibc_search_fast_layout.png,$(FAST_PERIOD_PS)) \
   SYNTH_OPTIONS="$(FAST_SYNTH_OPTIONS)"
@@ -174,15 +182,16 @@ own-checks-fast: $(FAST_DERIVED)
 	$(MAKE) own-checks $(FAST_VARS)
 
 # Sign-off
-# Rebuilds the baseline and the ECO from clean build folders, then runs
-# every check and the own checks on both, and builds the hand-off views.
+# Rebuilds every level from clean build folders (baseline, ECO, compact
+# outline and 1.2 GHz grade), runs every check and the own checks on each,
+# and builds the hand-off views.
 ECO_SIGNOFF_CONFIG := signoff/ibc_search_eco.toml
 # --release for the release run
 SIGNOFF_FLAGS ?=
 ECO_LAYOUT_RESULTS = $(ECO_RESULTS)
 
 signoff:
-	rm -rf $(BUILD) build/ibc_search_eco $(COMPACT) build/views build/checks build/checks_eco
+	rm -rf $(BUILD) build/ibc_search_eco $(COMPACT) $(FAST) build/views build/checks build/checks_eco
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
 	status=0; \
@@ -194,10 +203,14 @@ signoff:
 	$(MAKE) compact || status=1; \
 	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_compact.log || status=1; \
 	$(MAKE) own-checks-compact || status=1; \
-	$(MAKE) views views-eco views-compact || status=1; \
+	$(MAKE) fast || status=1; \
+	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_fast.log || status=1; \
+	$(MAKE) own-checks-fast || status=1; \
+	$(MAKE) views views-eco views-compact views-fast || status=1; \
 	echo "signoff: ibc_search $$(tail -n 1 build/signoff.log)"; \
 	echo "signoff: ibc_search_eco $$(tail -n 1 build/signoff_eco.log)"; \
 	echo "signoff: ibc_search_compact $$(tail -n 1 build/signoff_compact.log)"; \
+	echo "signoff: ibc_search_fast $$(tail -n 1 build/signoff_fast.log)"; \
 	exit $$status
 
 # Own checks of what sign-off does not measure

@@ -10,6 +10,9 @@ VIEWS_ECO_RULES ?= $(VIEWS_ECO_SOURCE)/rcx_patterns.rules
 VIEWS_COMPACT_SOURCE ?= build/ibc_search_compact/pnr/results/asap7/ibc_search/base
 VIEWS_COMPACT_DIR ?= build/views/ibc_search_compact
 VIEWS_COMPACT_RULES ?= build/ibc_search_compact/rcx_patterns.rules
+VIEWS_FAST_SOURCE ?= build/ibc_search_fast/pnr/results/asap7/ibc_search/base
+VIEWS_FAST_DIR ?= build/views/ibc_search_fast
+VIEWS_FAST_RULES ?= build/ibc_search_fast/rcx_patterns.rules
 VIEWS_KIT_LIST ?= build/views/kit.txt
 VIEWS_CONFIG ?= $(CURDIR)/flow/config.mk
 VIEWS_SDC ?= flow/ibc_search.sdc
@@ -31,7 +34,7 @@ views_layout = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb $(VIEWS_TOP)
   $(VIEWS_TOP).def)) $(1)/6_final.odb)
 views_gds = $(firstword $(wildcard $(addprefix $(1)/,6_final.gds $(VIEWS_TOP).gds)) $(1)/6_final.gds)
 
-.PHONY: views views-eco views-compact views-check floorplan-picture
+.PHONY: views views-eco views-compact views-fast views-check floorplan-picture
 
 views: $(call views_files,$(VIEWS_DIR))
 	tclsh flow/views_check.tcl $(VIEWS_DIR)
@@ -41,6 +44,9 @@ views-eco: $(call views_files,$(VIEWS_ECO_DIR))
 
 views-compact: $(call views_files,$(VIEWS_COMPACT_DIR))
 	tclsh flow/views_check.tcl $(VIEWS_COMPACT_DIR)
+
+views-fast: $(call views_files,$(VIEWS_FAST_DIR))
+	VIEWS_CORE_PERIOD_PS=$(FAST_PERIOD_PS) tclsh flow/views_check.tcl $(VIEWS_FAST_DIR)
 
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
 views-check:
@@ -73,9 +79,9 @@ $(VIEWS_KIT_LIST): $(VIEWS_CONFIG)
 	mv $@.new $@
 
 # Views of one layout
-# $(1) is the source folder, $(2) the views folder and $(3) the extraction
-# rules, the kit's if empty. A missing input stops the first step that
-# needs it.
+# $(1) is the source folder, $(2) the views folder, $(3) the extraction
+# rules, the kit's if empty, and $(4) the functional core period in ps,
+# 1000 if empty. A missing input stops the first step that needs it.
 define views_rules
 # Copy the GDS
 $(2)/$(VIEWS_TOP).gds: $(wildcard $(call views_gds,$(1)))
@@ -120,7 +126,7 @@ $(2)/$(VIEWS_TOP)_%.lib $(2)/$(VIEWS_TOP)_%.spef: $(wildcard $(call views_layout
 	  VIEWS_LAYOUT=$(call views_layout,$(1)) VIEWS_LEFS="$$$$(sed -n 's/^lefs: //p' $(VIEWS_KIT_LIST))" \
 	  VIEWS_RULES=$(or $(3),$$$$(sed -n 's/^rules: //p' $(VIEWS_KIT_LIST))) VIEWS_SDC=$(2)/work/model.sdc \
 	  VIEWS_SPEF=$(2)/$(VIEWS_TOP)_$$*.spef VIEWS_LIBERTY=$(2)/$(VIEWS_TOP)_$$*.lib \
-	  IBC_MODE=$(VIEWS_MODEL_MODE) SIGNOFF_MODE= \
+	  IBC_MODE=$(VIEWS_MODEL_MODE) SIGNOFF_MODE= IBC_CORE_PERIOD_PS=$(or $(4),1000) \
 	  $$(VIEWS_PNR) flow/views_corner.tcl > $(2)/logs/$$*.log 2>&1 \
 	  || { tail -n 20 $(2)/logs/$$*.log; echo "views: $$* corner failed, see $(2)/logs/$$*.log"; exit 1; }
 	@grep '^worst slack' $(2)/logs/$$*.log | sed 's/^/views: $$* /'
@@ -136,7 +142,7 @@ $(2)/$(VIEWS_TOP)_%.sdc: $(wildcard $(call views_layout,$(1))) $(VIEWS_KIT_LIST)
 	VIEWS_LIBS="$$$$(sed -n 's/^slow: //p' $(VIEWS_KIT_LIST))" \
 	  VIEWS_LAYOUT=$(call views_layout,$(1)) VIEWS_LEFS="$$$$(sed -n 's/^lefs: //p' $(VIEWS_KIT_LIST))" \
 	  VIEWS_SPEF=$(2)/$(VIEWS_TOP)_slow.spef VIEWS_SDC=$(VIEWS_SDC) VIEWS_MODE_SDC=$$@ \
-	  IBC_MODE=$$* SIGNOFF_MODE= \
+	  IBC_MODE=$$* SIGNOFF_MODE= IBC_CORE_PERIOD_PS=$(or $(4),1000) \
 	  $$(VIEWS_PNR) flow/views_sdc.tcl > $(2)/logs/$$*.log 2>&1 \
 	  || { tail -n 20 $(2)/logs/$$*.log; echo "views: mode $$* failed, see $(2)/logs/$$*.log"; exit 1; }
 	@test -s $$@ || { echo "views: $$@ is empty"; exit 1; }
@@ -150,6 +156,9 @@ $(eval $(call views_rules,$(VIEWS_ECO_SOURCE),$(VIEWS_ECO_DIR),$(VIEWS_ECO_RULES
 
 # The compact derivative is laid out on the updated kit from the start.
 $(eval $(call views_rules,$(VIEWS_COMPACT_SOURCE),$(VIEWS_COMPACT_DIR),$(VIEWS_COMPACT_RULES)))
+
+# The 1.2 GHz grade keeps the compact's outline and extraction rules.
+$(eval $(call views_rules,$(VIEWS_FAST_SOURCE),$(VIEWS_FAST_DIR),$(VIEWS_FAST_RULES),$(FAST_PERIOD_PS)))
 
 # Floorplan picture
 # The picture is drawn by OpenROAD's GUI, which can't read the router's

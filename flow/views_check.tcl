@@ -114,7 +114,12 @@ foreach corner $corners {
 }
 
 # Check that each mode holds its clock and its scan enable
-foreach mode $modes period {1000 10000} scan_en {0 1} {
+# VIEWS_CORE_PERIOD_PS names the level's functional period.
+set core_period 1000
+if {[info exists ::env(VIEWS_CORE_PERIOD_PS)] && $::env(VIEWS_CORE_PERIOD_PS) ne ""} {
+  set core_period $::env(VIEWS_CORE_PERIOD_PS)
+}
+foreach mode $modes period [list $core_period 10000] scan_en {0 1} {
   set name ${top}_$mode.sdc
   if {$name in $present} {
     set text [read_text [file join $folder $name]]
