@@ -22,7 +22,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(shell command -v $(PNR)) \
   SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
 
-.PHONY: floorplan place cts grt route final picture paths layout-check layout-times
+.PHONY: floorplan place cts grt route final picture paths path-classes layout-check layout-times
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.odb
@@ -50,9 +50,9 @@ $(LAYOUT_KEYS)/synth.key: $(LAYOUT_NETLIST)
 $(eval $(call stage_key,synth,,Floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_RC) $(LAYOUT_EXTRA_INPUTS)))
 $(eval $(call stage_key,floorplan,synth,Placement,flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/fastroute.tcl))
 $(eval $(call stage_key,place,floorplan,Clock tree,flow/scan_stitch.tcl))
-$(eval $(call stage_key,cts,place,Routing,flow/cts.tcl))
+$(eval $(call stage_key,cts,place,Routing,flow/cts.tcl flow/vt_plan.tcl flow/path_class.tcl))
 $(eval $(call stage_key,grt,cts,Detailed routing,))
-$(eval $(call stage_key,route,grt,Finishing,flow/route.tcl))
+$(eval $(call stage_key,route,grt,Finishing,flow/route.tcl flow/vt_plan.tcl flow/path_class.tcl))
 $(eval $(call stage_key,final,route,,$(LAYOUT_RCX)))
 
 .PHONY: FORCE
@@ -115,6 +115,13 @@ PATHS_STAGE ?= 3_place
 paths:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/paths.tcl RUN_LOG_NAME_STEM=$(PATHS_STAGE)_paths \
 	  PATHS_STAGE=$(PATHS_STAGE)
+
+# Worst setup path of each class of the read path at the slow corner, and
+# the worst hold paths at the fast corner
+path-classes:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl RUN_LOG_NAME_STEM=$(PATHS_STAGE)_classes \
+	  PATHS_STAGE=$(PATHS_STAGE)
+	@grep '^path_classes:' $(LAYOUT_LOGS)/$(PATHS_STAGE)_classes.log
 
 # Floorplan and scan check on the placed design
 layout-check: $(LAYOUT_RESULTS)/3_place.odb
