@@ -21,6 +21,34 @@ if {![info exists ::macro_clock_pins]} {
     $iterm disconnect
   }
   puts "cts: [expr {[llength $::macro_clock_pins] / 2}] macro clock pins taken off the tree"
+
+  # Keep the port buffers where a level asks for it. Setup repair takes out
+  # buffers that it finds in its way, and at 833 ps it took out the input
+  # buffer of rec_data[68], which left the port on a register pin. The
+  # scan ports are left free, since the scan reorder joins them anew.
+  if {[info exists ::env(IBC_KEEP_PORT_BUFFERS)] && $::env(IBC_KEEP_PORT_BUFFERS)} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    set kept 0
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports
+          || [string match scan_* [$bterm getName]]} {
+        continue
+      }
+      set iterms [$net getITerms]
+      if {[llength $iterms] == 1
+          && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr kept
+      }
+    }
+    puts "cts: $kept port nets with a buffer held, so that repair keeps it"
+  }
   return
 }
 
@@ -658,6 +686,15 @@ set design_mean [mean_arrival $sample $corners]
 set limit 20.0
 set early_limit 30.0
 set pulled 0
+
+# Where a level bounds it, a register is not pulled onto a net that gives
+# it a slower clock edge than IBC_PULL_MAX_SLEW (ps, slow corner). At
+# 833 ps nine result registers pulled onto a net 100 um long got 88 ps at
+# the typical corner, where sign-off allows 60.
+set max_pull_slew ""
+if {[info exists ::env(IBC_PULL_MAX_SLEW)] && $::env(IBC_PULL_MAX_SLEW) ne ""} {
+  set max_pull_slew $::env(IBC_PULL_MAX_SLEW)
+}
 dict for {name pin} $port_registers {
   set offsets [lmap corner $corners \
     {expr {[clock_arrival $pin $corner] - [dict get $design_mean $corner]}}]
@@ -695,7 +732,8 @@ dict for {name pin} $port_registers {
   estimate_parasitics -placement
   set moved [lmap corner $corners \
     {expr {[clock_arrival $pin $corner] - [dict get $design_mean $corner]}}]
-  if {[tcl::mathfunc::min {*}$moved] < -$early_limit} {
+  if {[tcl::mathfunc::min {*}$moved] < -$early_limit
+      || ($max_pull_slew ne "" && [get_property $pin slew_max] > $max_pull_slew)} {
     $clock_iterm disconnect
     $clock_iterm connect $leaf
     estimate_parasitics -placement
@@ -723,6 +761,10 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 # Repair setup and hold at both corners, then legalize
 estimate_parasitics -placement
 repair_timing_helper
+if {[info exists ::env(IBC_SLVT_CLASSES)] && $::env(IBC_SLVT_CLASSES) ne ""} {
+  source [file join [file dirname [info script]] vt_plan.tcl]
+  plan_slvt $::env(IBC_SLVT_CLASSES) $::env(SETUP_SLACK_MARGIN) 3
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -23,6 +23,10 @@ if {$overflow eq ""} {
 # that misses by far is wasted
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+if {[info exists ::env(IBC_SLVT_CLASSES)] && $::env(IBC_SLVT_CLASSES) ne ""} {
+  source [file join [file dirname [info script]] vt_plan.tcl]
+  plan_slvt $::env(IBC_SLVT_CLASSES) $::env(SETUP_SLACK_MARGIN) 3
+}
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "route: at global route, overflow %d, worst setup slack %.1f ps, worst hold slack %.1f ps" \
