@@ -36,7 +36,7 @@ include tools/checks.mk
 include flow/views.mk
 include eco/eco.mk
 
-.PHONY: own-checks own-checks-eco vt-mix lint synth equiv bench early-synth ci ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast ci-early-run signoff clean
+.PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast ci-early-run signoff clean
 
 lint: lint-rtl
 
@@ -179,7 +179,7 @@ fast: fast-synth fast-final
 
 own-checks-fast: $(FAST_DERIVED)
 	$(MAKE) eco-check ECO_DIR=$(FAST) ECO_CHECK_NETLIST=$(FAST)/pnr/results/asap7/$(TOP)/base/6_final.v
-	$(MAKE) own-checks $(FAST_VARS)
+	$(MAKE) own-checks vt-leakage $(FAST_VARS)
 
 # Sign-off
 # Rebuilds every level from clean build folders (baseline, ECO, compact
@@ -219,6 +219,12 @@ own-checks: scan-check reset-check clock-report vt-mix
 
 vt-mix:
 	tclsh scripts/check_vt_mix.tcl $(BUILD)/final/$(TOP).def 35
+
+# SLVT share by unit and the leakage that SLVT costs, at the typical corner
+vt-leakage:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/vt_leakage.py $(BUILD)/final/$(TOP).def --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    | tee $(CHECKS_DIR)/vt_leakage.txt
 
 # Own checks of the ECO database: no banned cell, scan, clocks and Vt mix.
 # The ECO keeps the baseline's chains and floorplan.
