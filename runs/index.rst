@@ -52,3 +52,4 @@ Records:
    eco01_kit_update
    run07_compact_floorplan
    compact01_derivative
+   run08_m6_strap_pitch
