@@ -49,7 +49,8 @@ only horizontal layer across a macro:
 
 Their nets were read bits of the bank itself and write bits on their
 way east from the writer at the west end of the band. Fewer M6 straps
-over the macros (T4, T5) left the capacity of those edges as it was, and
+over the macros (T4, T5) left the capacity of those edges as it was
+(the higher setup of T4 is a placement draw, as Run 08 shows), and
 the corridor's width (T7 to T9) and more iterations (T10, which settled
 at 9 before repair) moved the count without clearing it. Holding the
 read registers in the channels (T12) sent all the read buses through
