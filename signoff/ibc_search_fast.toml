@@ -98,5 +98,7 @@ reason = "the interface description marks src_first as not used for control"
 # lists are printed by scripts/bump_points.py --core 4.32 250.56.
 [power]
 mode = "func"
+# the workload at the grade's clock
+workload = "test=workload +period_ns=0.833"
 sources.VDD = [["M9", 21.82, 9.32], ["M9", 21.82, 15.32], ["M9", 21.82, 53.32], ["M9", 21.82, 59.32], ["M9", 21.82, 65.32], ["M9", 21.82, 103.32], ["M9", 21.82, 109.32], ["M9", 21.82, 115.32], ["M9", 21.82, 153.32], ["M9", 21.82, 159.32], ["M9", 21.82, 165.32], ["M9", 21.82, 203.32], ["M9", 21.82, 209.32], ["M9", 21.82, 215.32], ["M9", 71.82, 9.32], ["M9", 71.82, 15.32], ["M9", 71.82, 53.32], ["M9", 71.82, 59.32], ["M9", 71.82, 65.32], ["M9", 71.82, 103.32], ["M9", 71.82, 109.32], ["M9", 71.82, 115.32], ["M9", 71.82, 153.32], ["M9", 71.82, 159.32], ["M9", 71.82, 165.32], ["M9", 71.82, 203.32], ["M9", 71.82, 209.32], ["M9", 71.82, 215.32], ["M9", 121.82, 9.32], ["M9", 121.82, 15.32], ["M9", 121.82, 53.32], ["M9", 121.82, 59.32], ["M9", 121.82, 65.32], ["M9", 121.82, 103.32], ["M9", 121.82, 109.32], ["M9", 121.82, 115.32], ["M9", 121.82, 153.32], ["M9", 121.82, 159.32], ["M9", 121.82, 165.32], ["M9", 121.82, 203.32], ["M9", 121.82, 209.32], ["M9", 121.82, 215.32], ["M9", 171.82, 9.32], ["M9", 171.82, 15.32], ["M9", 171.82, 53.32], ["M9", 171.82, 59.32], ["M9", 171.82, 65.32], ["M9", 171.82, 103.32], ["M9", 171.82, 109.32], ["M9", 171.82, 115.32], ["M9", 171.82, 153.32], ["M9", 171.82, 159.32], ["M9", 171.82, 165.32], ["M9", 171.82, 203.32], ["M9", 171.82, 209.32], ["M9", 171.82, 215.32], ["M9", 221.82, 9.32], ["M9", 221.82, 15.32], ["M9", 221.82, 53.32], ["M9", 221.82, 59.32], ["M9", 221.82, 65.32], ["M9", 221.82, 103.32], ["M9", 221.82, 109.32], ["M9", 221.82, 115.32], ["M9", 221.82, 153.32], ["M9", 221.82, 159.32], ["M9", 221.82, 165.32], ["M9", 221.82, 203.32], ["M9", 221.82, 209.32], ["M9", 221.82, 215.32]]
 sources.VSS = [["M9", 34.32, 28.32], ["M9", 34.32, 34.32], ["M9", 34.32, 40.32], ["M9", 34.32, 78.32], ["M9", 34.32, 84.32], ["M9", 34.32, 90.32], ["M9", 34.32, 128.32], ["M9", 34.32, 134.32], ["M9", 34.32, 140.32], ["M9", 34.32, 178.32], ["M9", 34.32, 184.32], ["M9", 34.32, 190.32], ["M9", 34.32, 228.32], ["M9", 34.32, 234.32], ["M9", 34.32, 240.32], ["M9", 84.32, 28.32], ["M9", 84.32, 34.32], ["M9", 84.32, 40.32], ["M9", 84.32, 78.32], ["M9", 84.32, 84.32], ["M9", 84.32, 90.32], ["M9", 84.32, 128.32], ["M9", 84.32, 134.32], ["M9", 84.32, 140.32], ["M9", 84.32, 178.32], ["M9", 84.32, 184.32], ["M9", 84.32, 190.32], ["M9", 84.32, 228.32], ["M9", 84.32, 234.32], ["M9", 84.32, 240.32], ["M9", 134.32, 28.32], ["M9", 134.32, 34.32], ["M9", 134.32, 40.32], ["M9", 134.32, 78.32], ["M9", 134.32, 84.32], ["M9", 134.32, 90.32], ["M9", 134.32, 128.32], ["M9", 134.32, 134.32], ["M9", 134.32, 140.32], ["M9", 134.32, 178.32], ["M9", 134.32, 184.32], ["M9", 134.32, 190.32], ["M9", 134.32, 228.32], ["M9", 134.32, 234.32], ["M9", 134.32, 240.32], ["M9", 184.32, 28.32], ["M9", 184.32, 34.32], ["M9", 184.32, 40.32], ["M9", 184.32, 78.32], ["M9", 184.32, 84.32], ["M9", 184.32, 90.32], ["M9", 184.32, 128.32], ["M9", 184.32, 134.32], ["M9", 184.32, 140.32], ["M9", 184.32, 178.32], ["M9", 184.32, 184.32], ["M9", 184.32, 190.32], ["M9", 184.32, 228.32], ["M9", 184.32, 234.32], ["M9", 184.32, 240.32], ["M9", 234.32, 28.32], ["M9", 234.32, 34.32], ["M9", 234.32, 40.32], ["M9", 234.32, 78.32], ["M9", 234.32, 84.32], ["M9", 234.32, 90.32], ["M9", 234.32, 128.32], ["M9", 234.32, 134.32], ["M9", 234.32, 140.32], ["M9", 234.32, 178.32], ["M9", 234.32, 184.32], ["M9", 234.32, 190.32], ["M9", 234.32, 228.32], ["M9", 234.32, 234.32], ["M9", 234.32, 240.32]]
