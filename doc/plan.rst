@@ -553,6 +553,66 @@ the drop analysis follow the smaller die (VDD bumps at x = 21.82 to
 221.82 um, VSS at 34.32 to 234.32 um). The trials that decided these
 widths are in the run records.
 
+1.2 GHz grade
+-------------
+
+``ibc_search_fast`` is the compact outline with ``clk`` at 833 ps. It
+keeps the compact's die, macro placement, pins, power grid and bump
+assumption. The first layout at 833 ps on that floorplan met the clock
+at global route with no overflow, and no report since has named a cause
+in the floorplan, so none of it was changed. The M6 straps over the
+macros stay at 10.8 um, since Run 08 found the gain of the wider pitch
+to be a placement draw.
+
+A register-to-register path has 833 - 30 = 803 ps at the slow corner,
+against 970 ps at 1.0 GHz. Every stage of the read-path table keeps its
+cycle, so the latency stays 12 cycles (10.0 ns). An output has
+833 - 450 - 30 = 353 ps from its register, and an input
+833 - 400 - 30 = 403 ps to its first register, because the port
+budgets are times and not shares of the period.
+
+Synthesis runs at the highest effort. At the medium effort its estimate
+of the layout missed 833 ps by 51 ps, and at the highest by 27 ps, all of
+it on output paths that the layout buffers. The layout then changes
+these settings against the compact outline:
+
+* Repair aims at 55 ps of setup slack, not 40 ps, since the first layout
+  lost 13 ps from global route to sign-off and sign-off must keep 30 ps.
+* No M6 is kept in reserve for the global router. One gcell edge beside
+  the pin edge of bank 6 stayed one track over its capacity of 8 with
+  10% or 8% in reserve, because the reserve is taken in whole tracks.
+* Port nets that have a buffer are held, so that repair keeps the
+  buffer. In the first layout setup repair took out the input buffer of
+  ``rec_data[68]``, which sign-off refuses.
+* A port register is not pulled up the clock tree onto a net whose edge
+  is slower than 50 ps at the slow corner. In the first layout nine
+  result registers on one 100 um net got 88 ps at the typical corner,
+  where sign-off allows 60 ps.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+SLVT cells may make up 35% of the instances, and LVT is not limited. The
+grade places SLVT by path class instead of leaving the choice to repair:
+
+* Synthesis maps with LVT and SLVT cells and uses SLVT on the paths that
+  its estimate finds short of the clock.
+* Repair in the layout may not choose SLVT cells, so it closes timing by
+  sizing and buffering in LVT (and RVT where power recovery finds slack).
+* After the repair of the clock tree stage and again before detailed
+  routing, every logic cell of a path that still ends under the 55 ps
+  margin is swapped to its SLVT twin, if the path is in one of the
+  planned classes: SRAM access, alignment, adder tree, rate, compare,
+  hash sums and ports. The twins share footprint and pins, so placement
+  and routes stay as they are.
+* The control and storage units (source store, window writer,
+  validity, ring, candidate control) get no SLVT from the layout. After
+  LVT repair they keep 54 ps or more at global route.
+
+The share and the leakage that SLVT costs against the LVT twins are
+reported by unit (``make fast-vt-leakage``), and the Vt-mix check holds
+the share to 35%.
+
 I/O budgets
 -----------
 
