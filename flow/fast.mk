@@ -38,5 +38,6 @@ export IBC_PULL_MAX_SLEW = 50
 # Routing
 
 # Detailed routing
+export IBC_RENAME_PORT_NAMED_NETS = 1
 
 # Finishing

@@ -19,6 +19,22 @@ if {$overflow eq ""} {
   error "route: no congestion report in $::env(LOG_DIR)/5_1_grt.log"
 }
 
+# Rename inner nets that carry a port's name where a level asks for it.
+# Repair that buffers a port moves the pin to a new net, and the old net
+# keeps the pin's name. At 833 ps the scan_out[5] net kept a functional
+# load behind the port buffer, and sign-off, which binds a net to the
+# port of its name, then saw two drivers on scan_out[5].
+if {[info exists ::env(IBC_RENAME_PORT_NAMED_NETS)] && $::env(IBC_RENAME_PORT_NAMED_NETS)} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+      $net rename "[string map {[ _ ] {}} [$bterm getName]]_inner"
+      puts "route: inner net [$bterm getName] renamed [$net getName]"
+    }
+  }
+}
+
 # Judge timing on the global routes, since a detailed route of a design
 # that misses by far is wasted
 set_propagated_clock [all_clocks]
