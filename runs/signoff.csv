@@ -53,3 +53,21 @@ ibc_search_eco,setup_slack_ns,0.12794
 ibc_search_eco,synth_cells,61017
 ibc_search_eco,timed_endpoints,79312
 ibc_search_eco,wire_length_um,1.20363e+06
+ibc_search_fast,bench_lanes,3
+ibc_search_fast,bench_pv_latency_cycles,12
+ibc_search_fast,bench_sb_candidates,22656
+ibc_search_fast,bench_sb_cycles,7818
+ibc_search_fast,candidates_per_lane,7552
+ibc_search_fast,cell_area_um2,12640.7
+ibc_search_fast,core_area_um2,60634.1
+ibc_search_fast,die_area_um2,64963.8
+ibc_search_fast,excepted_endpoints,272
+ibc_search_fast,exceptions,13
+ibc_search_fast,hold_slack_ns,0.001911
+ibc_search_fast,max_delays_ns,10.833
+ibc_search_fast,period_ns,0.833
+ibc_search_fast,power_mw,152.935
+ibc_search_fast,setup_slack_ns,0.072065
+ibc_search_fast,synth_cells,62203
+ibc_search_fast,timed_endpoints,79312
+ibc_search_fast,wire_length_um,1.13463e+06
