@@ -3,8 +3,8 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it, but for runs 06, E01, 1.0, C01 and 1.1, whose figures are the
-sign-off command's. Run 04's area is that of the three-lane netlist, macros
+reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06 and 1.2, whose
+figures are the sign-off command's. Run 04's area is that of the three-lane netlist, macros
 included. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command.
 
@@ -37,6 +37,22 @@ C01   compact derivative,       GDS, full      +59.7 ps   0        +5.6 ps  0   
       locked limits, all three  for all three
       levels; ECO and compact
       figures equal E01 and C01
+08    M6 strap pitch of run 07  global route   +46.9 to   n/a      n/a      0 to 26   n/a   n/a
+      T3 and T4 again, nine                    +105.7 ps
+      placement seeds each
+F01   grade at 833 ps, compact  GDS, full      +28.6 ps   0        +3.3 ps  0         0     n/a
+      settings                  sign-off FAIL
+                                (4 checks)
+F02   repair without SLVT, Vt   global route   +30.7 ps   0        +6.2 ps  0         n/a   n/a
+      plan, port buffers held
+F03   plan on ports and hash,   global route   +45.3 ps   0        +6.2 ps  1         n/a   n/a
+      repair aimed at 55 ps
+F04   F03, 8% M6 reserve        global route   +45.3 ps   0        +6.2 ps  1         n/a   n/a
+F05   F03, no M6 reserve        GDS, full      +58.9 ps   0        +6.7 ps  0         0     n/a
+                                sign-off FAIL  (global
+                                (2 checks)     route)
+F06   F05, inner nets named     GDS, full      +72.1 ps   0        +1.9 ps  0         0     41,327
+      after ports renamed       sign-off PASS
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
@@ -53,3 +69,5 @@ Records:
    run07_compact_floorplan
    compact01_derivative
    run08_m6_strap_pitch
+   fast01_grade
+   fast02_against_compact
