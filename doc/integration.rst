@@ -470,3 +470,43 @@ fall on the die, each fed at up to three points along its M9 strap
 (``scripts/bump_points.py`` prints them). The north edge lies 45.6 um
 above the last VDD bump row.
 
+
+1.2 GHz grade
+-------------
+
+``ibc_search_fast`` is the compact derivative with ``clk`` at 833 ps
+(1.2 GHz), for an encoder core that serves 4K72. Die, core, macro
+placement, pins, power grid and bump assumption are those of the
+compact derivative, so it drops into the same place in the encoder
+core. Its build folder is ``build/ibc_search_fast/``, its sign-off
+configuration ``signoff/ibc_search_fast.toml``, and ``make views-fast``
+writes its hand-off views into ``build/views/ibc_search_fast/``. Any
+layout or check target runs on it as ``make fast-TARGET``.
+
+``ring_clk`` and scan shift stay at 100 MHz. The port budgets are those
+of the table in Port budgets, in the same absolute times, counted from
+the mean clock arrival. At 833 ps and 30 ps of uncertainty an input
+leaves 403 ps to its first register inside the block and an output
+353 ps from its register. The grade meets them with +121.5 ps on the
+outputs and its port registers within 21.1 ps of the mean arrival
+(sign-off allows 5% of the period, 41.65 ps).
+
+The input hold margin is smaller than in the other levels. With the
+constraints' ``BUFx4_ASAP7_75t_L`` driver the worst hold path of the
+block is an input, ``rec_data[95]`` into its port register, at +1.9 ps
+at FF. With an ideal edge at the pins, as in the sessions that write
+the Liberty models, the inputs miss hold by 24.1 ps at SS
+(``rec_data[117]``, whose port register is clocked 39 ps after the mean
+arrival), 15.0 ps at TT and 10.3 ps at FF. An input source must
+therefore hold its data at least 25 ps at SS, 16 ps at TT and 11 ps at
+FF after the mean clock arrival at the block. A register's
+clock-to-output delay gives that, but a source on the same clock leaf
+with no logic after it must be checked. The fast, typical and slow
+Liberty models carry each input's hold requirement as an arc, so the
+chip's timing run checks it against the real source.
+
+Power on the workload at 833 ps is 152.9 mW at TT, of which 104.7 mW is
+the macros' estimate (7.2 mW for each 256x256 macro and 4.8 mW for the
+hash table, scaled with the clock). The static drop at that power is
+1.89% on VDD and 1.59% on VSS with the bumps of the Power section. These
+figures are estimates, like every figure that rests on the SRAM views.
