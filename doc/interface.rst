@@ -18,7 +18,7 @@ high, with its data unchanged, until the transfer.
 ============== ===== ====== ==========================================================
 Port           Dir   Width  Function
 ============== ===== ====== ==========================================================
-clk            in    1      core clock, 1.0 GHz
+clk            in    1      core clock, 1.0 GHz (1.2 GHz in the fast grade)
 rst_n          in    1      core reset, active low, may be asserted asynchronously
 rec_valid      in    1      reconstruction beat is offered
 rec_ready      out   1      reconstruction beat is accepted
