@@ -44,6 +44,13 @@ hash sums    +48.7 ps   +36.5 ps   +79.3 ps   +58.9 ps
 
 (F03's compare class was not among the worst 20,000 ends.)
 
+At global placement, with ideal clocks and before any repair of the
+clock tree stage, the worst ``clk`` path read -75.7 ps in F02, F03 and
+F04 (``u_hash.partial_q[66]``, hash sums, the same placement) and
+-70.2 ps in F05 and F06 (``g_lane[1].u_lane.sad16[12]``, adder tree)
+(``make fast-paths PATHS_STAGE=3_place`` in each folder). F01's
+placement was not kept.
+
 F01 took the compact's settings unchanged and met 833 ps at global
 route with no overflow, so the floorplan was kept. Repair sized and
 buffered towards its 40 ps margin and stopped there, and it chose SLVT
