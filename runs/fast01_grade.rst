@@ -165,6 +165,14 @@ the sessions that write the Liberty models, the same class reads
 (``rec_data[117]``), whose port register is clocked 39 ps after the
 mean arrival.
 
+The 96 ``res_data`` port registers stand at x = 73 to 117 um (mean
+100 um, y about 53 um), some 140 um west of their pins on the east edge,
+while in the compact they stand at x = 207 to 248 um. F01 already had
+them there, so the change came with the grade's netlist or clock and
+not with the settings of F02 to F06. The outputs still meet their
+budget with +121.5 ps at SS in sign-off, through buffered wires, but
+the Plan places them at the east edge; the cause was not found.
+
 The own checks passed on this layout (``make own-checks-fast``): no
 banned cell, all eight chains shift, no unknown output after reset, the
 clock report (port registers within 17.7 ps of the mean at SS, bound
