@@ -165,13 +165,31 @@ the sessions that write the Liberty models, the same class reads
 (``rec_data[117]``), whose port register is clocked 39 ps after the
 mean arrival.
 
-The 96 ``res_data`` port registers stand at x = 73 to 117 um (mean
-100 um, y about 53 um), some 140 um west of their pins on the east edge,
-while in the compact they stand at x = 207 to 248 um. F01 already had
-them there, so the change came with the grade's netlist or clock and
-not with the settings of F02 to F06. The outputs still meet their
-budget with +121.5 ps at SS in sign-off, through buffered wires, but
-the Plan places them at the east edge; the cause was not found.
+Global placement arranged the units differently from the compact. The
+centroids of their cells in the final DEF:
+
+============== ================== ==================
+Unit           Compact (x, y um)  Grade (x, y um)
+============== ================== ==================
+u_result       223, 94            53, 51
+u_candgen      62, 47             34, 164
+u_align        140, 129           179, 123
+lanes          161 to 163, 145    186 to 191, 138
+u_hash         116, 123           139, 113
+u_source       96, 177            133, 149
+============== ================== ==================
+
+The result stage went to the southwest, beside bank 4, and the
+candidate generator to the northwest, so the 96 ``res_data`` port
+registers stand at x = 73 to 117 um, some 140 um west of their pins on
+the east edge, and the PV port registers stand away from the PV pins at
+the south of the west edge. F01 already had this arrangement, so it
+came with the grade's netlist or clock and not with the settings of F02
+to F06. The ports still meet their budgets (outputs +121.5 ps at SS in
+sign-off) through buffered wires, but the Plan places the result stage
+at the east end of the band. Placement was not guided to that
+arrangement in this run; Run 08 shows how far a placement draw can
+move.
 
 The own checks passed on this layout (``make own-checks-fast``): no
 banned cell, all eight chains shift, no unknown output after reset, the
