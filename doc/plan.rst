@@ -562,7 +562,11 @@ assumption. The first layout at 833 ps on that floorplan met the clock
 at global route with no overflow, and no report since has named a cause
 in the floorplan, so none of it was changed. The M6 straps over the
 macros stay at 10.8 um, since Run 08 found the gain of the wider pitch
-to be a placement draw.
+to be a placement draw. Global placement arranged the units of the
+grade otherwise than in the compact: the result stage stands in the
+southwest beside bank 4, not at the east end of the band, so its port
+registers reach the result pins through about 140 um of buffered wire
+(Run records, Fast 01).
 
 A register-to-register path has 833 - 30 = 803 ps at the slow corner,
 against 970 ps at 1.0 GHz. Every stage of the read-path table keeps its
