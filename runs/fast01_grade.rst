@@ -183,13 +183,18 @@ The result stage went to the southwest, beside bank 4, and the
 candidate generator to the northwest, so the 96 ``res_data`` port
 registers stand at x = 73 to 117 um, some 140 um west of their pins on
 the east edge, and the PV port registers stand away from the PV pins at
-the south of the west edge. F01 already had this arrangement, so it
-came with the grade's netlist or clock and not with the settings of F02
-to F06. The ports still meet their budgets (outputs +121.5 ps at SS in
-sign-off) through buffered wires, but the Plan places the result stage
-at the east end of the band. Placement was not guided to that
-arrangement in this run; Run 08 shows how far a placement draw can
-move.
+the south of the west edge. F01 already had this arrangement, so it did
+not come with the settings of F02 to F06. Two placements in side
+folders separate netlist and clock: the grade's netlist placed at
+1,000 ps puts ``u_result`` at (53, 50) again, and the compact's netlist
+placed with the grade's settings at 833 ps puts it at (223, 92), as in
+the compact. The arrangement therefore follows the netlist of the
+highest synthesis effort, which global placement starts from, and not
+the clock. The ports still meet their budgets (outputs +121.5 ps at SS
+in sign-off) through buffered wires, but the Plan places the result
+stage at the east end of the band. Placement was not guided back to
+that arrangement in this run; holding the result port registers near
+their pins before global placement is the change that would do it.
 
 The own checks passed on this layout (``make own-checks-fast``): no
 banned cell, all eight chains shift, no unknown output after reset, the
