@@ -37,12 +37,6 @@ C01   compact derivative,       GDS, full      +59.7 ps   0        +5.6 ps  0   
       locked limits, all three  for all three
       levels; ECO and compact
       figures equal E01 and C01
-1.2   release run of 9d6d4ba,   GDS, release   +114.6 ps  0        +1.4 ps  0         0     41,325
-      clean clone beside the    sign-off PASS
-      locked limits, all four   for all four
-      levels; ECO, compact and
-      grade figures equal E01,
-      C01 and F06
 08    M6 strap pitch of run 07  global route   +46.9 to   n/a      n/a      0 to 26   n/a   n/a
       T3 and T4 again, nine                    +105.7 ps
       placement seeds each
@@ -59,6 +53,12 @@ F05   F03, no M6 reserve        GDS, full      +58.9 ps   0        +6.7 ps  0   
                                 (2 checks)     route)
 F06   F05, inner nets named     GDS, full      +72.1 ps   0        +1.9 ps  0         0     41,327
       after ports renamed       sign-off PASS
+1.2   release run of 9d6d4ba,   GDS, release   +114.6 ps  0        +1.4 ps  0         0     41,325
+      clean clone beside the    sign-off PASS
+      locked limits, all four   for all four
+      levels; ECO, compact and
+      grade figures equal E01,
+      C01 and F06
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
