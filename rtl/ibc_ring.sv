@@ -41,7 +41,13 @@ module ibc_ring (
   localparam logic [7:0] NEXT_TAG_RESET = 8'h00;
   localparam logic [7:0] FOLLOWING_TAG_RESET = 8'h01;
   localparam logic [6:0] BUDGET_MIN = 7'd8;
+  // Revision B clamps the budget to 118 groups, so that no setting of the
+  // ring takes a superblock over 8,000 cycles. Revision A allows 120.
+`ifdef IBC_REVISION_B
+  localparam logic [6:0] BUDGET_MAX = 7'd118;
+`else
   localparam logic [6:0] BUDGET_MAX = 7'd120;
+`endif
 
   // Ring domain
   logic [63:0]     ring_q;
