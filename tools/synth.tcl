@@ -72,7 +72,15 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
         puts "synth: parameter $setting"
     }
 }
-read_rtl -top $top {*}$parameters {*}$sources
+# Take the design file's defines (SYNTH_DEFINES="IBC_REVISION_B=1")
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach setting $::env(SYNTH_DEFINES) {
+        lappend defines -define $setting
+        puts "synth: define $setting"
+    }
+}
+read_rtl -top $top {*}$parameters {*}$defines {*}$sources
 link_design
 
 # Hold the instantiated clock gates

@@ -26,10 +26,10 @@ SYNTH_DONT_USE_FILE ?=
 # worst path inside the block at +18 ps at high and +35 ps at max.
 FAST_SYNTH_OPTIONS := -effort max
 
-$(SYNTH_NETLIST): tools/synth.tcl $(filter-out -,$(SDC_FILE)) $(RTL_FILES) design.json $(SYNTH_DONT_USE_FILE)
+$(SYNTH_NETLIST): tools/synth.tcl $(filter-out -,$(SDC_FILE)) $(RTL_FILES) $(DESIGN_FILE) $(SYNTH_DONT_USE_FILE)
 	@echo "synth: $(TOP) by $(SYNTH)"
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_DONT_USE_FILE=$(abspath $(SYNTH_DONT_USE_FILE)) $(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_DONT_USE_FILE=$(abspath $(SYNTH_DONT_USE_FILE)) SYNTH_DEFINES="$(RTL_DEFINES)" $(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@test -s $@
 
 # Lint
@@ -38,7 +38,7 @@ LINT_MODELS ?= $(wildcard tb/models/*.sv)
 
 lint-rtl:
 	@echo "lint: $(words $(RTL_FILES)) files by $(SYNTH) lint"
-	$(SYNTH) lint --rules chip --top $(TOP) $(foreach model,$(LINT_MODELS),--ours $(model)) $(RTL_FILES)
+	$(SYNTH) lint --rules chip --top $(TOP) $(foreach model,$(LINT_MODELS),--ours $(model)) $(foreach define,$(RTL_DEFINES),-D $(define)) $(RTL_FILES)
 	@echo "lint: clean"
 
 # Bench
@@ -51,13 +51,13 @@ BENCH_TIMEOUT_S ?= 600
 
 bench-rtl: $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
-	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BENCH_DIR)/runs.txt
+	@python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]]' > $(BENCH_DIR)/runs.txt
 	@test -s $(BENCH_DIR)/runs.txt
 	@number=0; while read -r plusargs; do \
 	    number=$$((number + 1)); log=$(BENCH_DIR)/run$$number.log; \
 	    echo "bench: run $$number, $$plusargs +period_ns=$(PERIOD_NS)"; \
 	    timeout $(BENCH_TIMEOUT_S) $(SIM) sim --seed 1 --top $(BENCH_TOP) -y tb/models +libext+.sv \
-	        $(foreach define,$(BENCH_DEFINES),+define+$(define)) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+	        $(foreach define,$(BENCH_DEFINES) $(RTL_DEFINES),+define+$(define)) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 \
 	        || { tail -n 20 $$log; echo "bench: run $$number failed, see $$log"; exit 1; }; \
 	    tail -n 1 $$log | grep -qx 'BENCH PASS' \
 	        || { tail -n 20 $$log; echo "bench: run $$number did not end on BENCH PASS, see $$log"; exit 1; }; \
@@ -78,7 +78,8 @@ equiv-run: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(shell grep -v '^#' $(SYNTH_DIR)/liberty.txt),--lib $(lib)) \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	    --remove-port scan_out $(foreach define,$(RTL_DEFINES),-D $(define)) \
+	    --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	python3 tools/eqcheck/drop_port.py $(TOP) scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ cat $(SYNTH_DIR)/liberty.txt; grep '_LVT_' $(SYNTH_DIR)/liberty.txt | sed 's/_LVT_/_RVT_/'; } > $(EQUIV_DIR)/in/liberty.txt
