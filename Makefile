@@ -8,9 +8,12 @@ SHELL := bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Design
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+# A level of another revision names its own design file.
+DESIGN_FILE ?= design.json
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print($(1))')
 TOP ?= $(call design_field,d["top"])
 RTL_FILES := $(call design_field," ".join(d["files"]))
+RTL_DEFINES := $(call design_field," ".join(f"{name}={value}" for name, value in (d.get("defines") or {}).items()))
 BENCH_TOP := $(call design_field,d["bench"]["top"])
 BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
 PERIOD_NS := $(call design_field,d["clocks"][0]["period_ns"])
@@ -180,6 +183,30 @@ fast: fast-synth fast-final
 own-checks-fast: $(FAST_DERIVED)
 	$(MAKE) eco-check ECO_DIR=$(FAST) ECO_CHECK_NETLIST=$(FAST)/pnr/results/asap7/$(TOP)/base/6_final.v
 	$(MAKE) own-checks vt-leakage $(FAST_VARS)
+
+# Revision B by a metal-only change of each product base
+# Each synthesizes revision B with its base's settings, and patches the
+# base's routed database on its spare cells.
+REVB_DESIGN_FILE := designs/ibc_search_revb.json
+COMPACT_MECO := build/ibc_search_compact_meco
+COMPACT_MECO_SIGNOFF_CONFIG := signoff/ibc_search_compact_meco.toml
+COMPACT_MECO_DERIVED := $(call level_derived,$(COMPACT_MECO))
+COMPACT_MECO_VARS = $(call level_vars,$(COMPACT_MECO),$(COMPACT_MECO_SIGNOFF_CONFIG),flow/compact.mk,doc/ibc_search_compact_meco_layout.png,1000) \
+  DESIGN_FILE=$(REVB_DESIGN_FILE)
+$(eval $(call level_rules,$(COMPACT_MECO)))
+
+FAST_MECO := build/ibc_search_fast_meco
+FAST_MECO_SIGNOFF_CONFIG := signoff/ibc_search_fast_meco.toml
+FAST_MECO_DERIVED := $(call level_derived,$(FAST_MECO))
+FAST_MECO_VARS = $(call level_vars,$(FAST_MECO),$(FAST_MECO_SIGNOFF_CONFIG),flow/compact.mk flow/fast.mk,doc/ibc_search_fast_meco_layout.png,$(FAST_PERIOD_PS)) \
+  SYNTH_OPTIONS="$(FAST_SYNTH_OPTIONS)" DESIGN_FILE=$(REVB_DESIGN_FILE)
+$(eval $(call level_rules,$(FAST_MECO)))
+
+compact-meco-%: $(COMPACT_MECO_DERIVED)
+	$(MAKE) $* $(COMPACT_MECO_VARS)
+
+fast-meco-%: $(FAST_MECO_DERIVED)
+	$(MAKE) $* $(FAST_MECO_VARS)
 
 # Sign-off
 # Rebuilds every level from clean build folders (baseline, ECO, compact
