@@ -216,10 +216,14 @@ therefore reaches all blocks on the ring. Shift a full word to each
 block for each load, and give a block that needs no update a word whose
 tag is not due (the tag it took last, for example), which it discards.
 
-For 8,000 cycles per superblock at 4K60, load ``group_budget`` as 118.
-The field accepts values up to 120, but above 118 the block and
+For 8,000 cycles per superblock, load ``group_budget`` as 118. The
+revision B levels (``ibc_search_compact_meco`` and
+``ibc_search_fast_meco``) hold any larger value to 118, so no setting of
+the ring takes a superblock over 8,000 cycles at either clock. The
+revision A levels accept values up to 120, and above 118 the block and
 superblock changes no longer fit in the cycle budget (Plan of
-ibc_search, section Throughput).
+ibc_search, section Throughput). Only the clamp differs, so a host that
+loads 118 sees the same results from either revision.
 
 ``pat_cols`` counts groups, and with three lanes a group is three
 vectors in a row, three groups to each 8 columns (starts 0, 3 and 5).

@@ -148,7 +148,7 @@ Bits        Field          Meaning
 [35:28]     lambda         rate weight
 [40:36]     pat_cols       pattern width in groups, 0 to 16
 [46:41]     pat_rows       pattern height in rows, 0 to 32
-[53:47]     group_budget   groups per 16x16 block; below 8 acts as 8, above 120 as 120
+[53:47]     group_budget   groups per 16x16 block, held to 8..118 (revision A 8..120)
 [54]        hash_en        merge hash hits into the candidate list
 [63:55]     reserved       ignored; write 0
 =========== ============== ======================================================

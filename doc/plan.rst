@@ -285,9 +285,12 @@ four, so ``pat_cols`` gives two thirds of the width in columns at three
 lanes. The host sets ``pat_cols`` and ``pat_rows`` for the lane count
 that the block is built with.
 
-``group_budget`` is clamped to 120, not 118, because a budget of 120 is
-a legal setting where the frame rate leaves time for it (7,680
-main-pass reads, 8,128 cycles a superblock). At 4K60 the host loads 118.
+Revision A clamps ``group_budget`` to 120, not 118, because a budget of
+120 was taken as a legal setting where the frame rate leaves time for it
+(7,680 main-pass reads, 8,128 cycles a superblock). The encoder pipeline
+gives this stage 8,000 cycles at either clock, so revision B clamps to
+118 (Specification of ibc_search, section Revisions). At 4K60 the host
+loads 118 in both.
 
 Validity and compare. The validity unit gives one mask bit per lane
 from the group's start and the lane's offset, and the mask travels with

@@ -152,7 +152,8 @@ Candidate list
 --------------
 
 Each 16x16 block ``j`` of superblock ``n`` has a list of groups, formed
-in this order and cut to ``B = clamp(group_budget, 8, 120)`` entries:
+in this order and cut to ``B = clamp(group_budget, 8, B_max)`` entries,
+with ``B_max`` = 118 in revision B and 120 in revision A (see Revisions):
 
 1. the groups of its eight PVs: 8x8 block 4j PV 0 and PV 1, then 4j+1, 4j+2
    and 4j+3;
@@ -242,6 +243,31 @@ The SRAM views have no characterized power, so the power of the block
 rests on an estimate for each macro that scales with the clock. At
 1.2 GHz it is 7.2 mW for each 256x256 macro and 4.8 mW for the hash
 table (6.0 mW and 4.0 mW at 1.0 GHz).
+
+Revisions
+---------
+
+Revision B clamps ``group_budget`` to 8 to 118 groups. The encoder
+pipeline gives this stage 8,000 cycles a superblock at either clock, and
+a budget of 118 takes 7,840 cycles with 160 left for block and
+superblock changes (see Throughput). Revision A, as first released,
+clamps to 120, so a host that loads 119 or 120 makes a superblock take up
+to 8,128 cycles and miss its slot. Nothing else differs between the two.
+
+=========================== ======== ===================================
+Level                       Revision How it is built
+=========================== ======== ===================================
+``ibc_search``              A        from the RTL
+``ibc_search_eco``          A        kit-update ECO of ``ibc_search``
+``ibc_search_compact``      A        from the RTL, with spare cells
+``ibc_search_fast``         A        from the RTL, with spare cells
+``ibc_search_compact_meco`` B        metal-only change of the compact
+``ibc_search_fast_meco``    B        metal-only change of the fast grade
+=========================== ======== ===================================
+
+The RTL holds both revisions. It elaborates revision A unless the macro
+``IBC_REVISION_B`` is defined, which the design file of the revision B
+levels does. The reference model follows the same macro.
 
 Resets
 ------
