@@ -57,7 +57,7 @@
       "+test=backpressure",
       "+test=widths",
       "+test=tiles",
-      "+test=directed",
+      "+test=directed,budget",
       "+test=lags",
       "+test=ring",
       "+test=resets",

@@ -80,24 +80,47 @@ bench:
   gives its macros the same pins (``tests/mutant_parity_copy_proof.py``
   on ``tests/cases/mutant_parity_copy.patch``). The proof holds with
   ``scan_en`` low, as in the bench.
-* A clock gate of one source store word inverted. The word then takes
-  the same data half a cycle early. A monitor over all twelve runs saw
-  no read of any store word at its writing edge in more than 76,000
-  writes, and a bounded proof of that invariant held for 52 cycles.
-  ``tests/mutant_store13_clock_proof.py`` splits the proof in two. At
-  the ports of the source buffer, with both clock edges modelled and
-  ``scan_en`` low, k-induction (depth 8 half cycles) proves the mutant
-  equal to the design as long as entry 6 is not read at the edge that
-  writes word 13; without that assumption it finds the half-cycle
-  difference at once. The second part, that the scheduler, the hash
-  unit and the source buffer never make such a read, ran into the
-  20-minute limit of its PDR engine undecided, so the script ends FAIL
-  and the mutant stays a survivor. That second model holds
-  ``cfg_hash_en`` constant, takes the list-end flag as a free input and
-  builds its units with their own default parameters (four lanes), not
-  the three of the design. The script fails within seconds, with a
-  counterexample, on ``tests/cases/mutant_store13_clock_bad.patch``,
-  where word 13 takes the enable of word 12.
+* A clock gate of one source store word inverted (word 13, rows 4 to 7
+  of store entry 6). The word then takes the same data at the falling
+  edge before the rising edge that writes it in the design, so only a
+  read of the word at that rising edge can show the mutant. The lanes
+  make no such read, because at that edge they take the second word of a
+  loading entry from the macro output. A hash lookup reads both words of
+  its entry at one edge, and at the edge that writes word 13 entry 6
+  holds rows 0 to 3 of the new block and rows 4 to 7 of the old one. No
+  lookup of such a mix exists in the Specification of ibc_search
+  (section Hash table), where each lookup hashes the 64 samples of one
+  source block, and no stimulus at the ports makes the design read one.
+  A block is looked up two or more cycles after its second word is
+  written. The next block of the same entry lies two 16x16 blocks later,
+  and its PV beat is taken only after the main pass of the earlier 16x16
+  block has ended. That pass starts only when its four lookups have
+  answered, because the hits precede the pattern in its list (section
+  Candidate list), and it makes at least 32 reads at the smallest
+  budget. Stream gaps, ``res_ready``, inserts, clears, tile starts and
+  resets only lengthen these gaps. With ``scan_en`` low, a read at the
+  write edge therefore needs a fault in the design itself.
+
+  A monitor bound into the design over all twelve runs of either
+  revision counted 53,752 second-word writes (6,716 of word 13) and
+  42,808 lookups (5,348 of entry 6). None fell on a write edge of its
+  own entry. Each lookup came at least 2 cycles after the write of its
+  block, and the next write of the entry at least 47 cycles after the
+  lookup. With the mutant, all twelve runs pass in the simulator and in
+  Verilator, and with ``tests/cases/mutant_store13_clock_bad.patch``
+  (word 13 takes the enable of word 12) the first run fails.
+  ``tests/mutant_store13_clock_proof.py`` proves the source buffer part
+  by k-induction (depth 8 half cycles, both clock edges) under the
+  assumption that entry 6 is not looked up at the edge that writes word
+  13, and finds the half-cycle difference at once without it. Its proof
+  that the scheduler, the hash unit and the source buffer never make
+  such a lookup stayed undecided at the 20-minute limit of its PDR
+  engine, so the script ends FAIL. That model holds ``cfg_hash_en``
+  constant, takes the list-end flag as a free input and builds four
+  lanes, not the three of the design. The script fails within seconds,
+  with a counterexample, on the bad patch. The mutant therefore stays
+  listed as a survivor, one that by the argument above no stimulus at
+  the ports reaches.
 
 Own checks
 ----------

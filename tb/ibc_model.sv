@@ -7,6 +7,13 @@ package ibc_model;
   localparam int ENTRIES = 2048;
   localparam int NO_COST = 'h3FFFF;
 
+  // Highest group budget of the revision
+`ifdef IBC_REVISION_B
+  localparam int BUDGET_MAX = 118;
+`else
+  localparam int BUDGET_MAX = 120;
+`endif
+
   // Readings of the specification
   // A block outside the tile still gets a PV beat and a source block. Both
   // are taken as they stand: its PVs enter the 16x16 list and its source is
@@ -188,7 +195,7 @@ package ibc_model;
 
     function int group_budget();
       if (cfg.budget < 8) return 8;
-      if (cfg.budget > 120) return 120;
+      if (cfg.budget > BUDGET_MAX) return BUDGET_MAX;
       return cfg.budget;
     endfunction
 

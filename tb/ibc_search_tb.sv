@@ -423,6 +423,22 @@ class stimulus #(int LANES = 4);
     end
     return t;
   endfunction
+
+  // Flat content at lambda 1 leaves only the rate. The PVs of 16x16 block 0
+  // of the last superblock, (1, 3), and rows 0 to 3 of its pattern lie above
+  // the tile for its upper 8x8 blocks, and along row 4 the rate falls towards
+  // the predictor, so the block's best vector is the last lane of the last
+  // group that its list holds.
+  function tile_t budget_tile(int budget);
+    tile_t t = new(make_config(32, 16, 1, 27, 5, budget, 0));
+    int n = t.superblocks() - 1;
+    foreach (t.rec[i]) t.rec[i] = 100;
+    foreach (t.src[i]) t.src[i] = 100;
+    fill_valid_pvs(t);
+    for (int b = 0; b < 4; b++)
+      for (int p = 0; p < 2; p++) set_pv(t, n, b, p, 0, -66);
+    return t;
+  endfunction
 endclass
 
 // Candidate probe
@@ -629,6 +645,7 @@ module ibc_search_tb;
   int sb_candidates[$];
   int pv_seen = 0;
   int best_seen = 0;
+  message_t best16_seen[int];
   int sb_done = 0;
   int src_beats = 0;
   int pv_beats = 0;
@@ -902,6 +919,7 @@ module ibc_search_tb;
       best_seen++;
       if (pack_message(want) !== data)
         fail($sformatf("best message %0d\n  expected %s\n  got      %s", best_seen - 1, describe(want), describe(got)));
+      if (want.kind == 2) best16_seen[{want.tag[7:0], want.sb[11:0], want.block[5:0]}] = got;
       if (want.kind == 2 && want.block == 60) begin
         check_candidates(want);
         sb_done_cycle.push_back(cycle);
@@ -1295,6 +1313,7 @@ module ibc_search_tb;
     pv_accept_cycle.delete();
     sb_done_cycle.delete();
     sb_candidates.delete();
+    best16_seen.delete();
     session_sbs = 0;
     pv_seen = 0;
     best_seen = 0;
@@ -1538,6 +1557,52 @@ module ibc_search_tb;
       expect_best8(t, 9, 24 + i, 64 * 3 + block_column(63 - i) - t.block_x(9, 24 + i),
                    block_row(63 - i) - t.block_y(9, 24 + i));
     run_session("ties on dy and dx at flat content and across a 256 column boundary, hits in every source slot");
+  endtask
+
+  // Group budget
+  // Each setting runs one 4x2 tile, whose superblocks after the first are
+  // timed from the last result of the one before.
+  localparam int SLOT_CYCLES = 8000;
+
+  // Tell the list length from the best vector of the budget tile's block
+  function automatic int budget_length(message_t m);
+    if (!m.valid || m.dy != -64) return -1;
+    for (int e = 116; e < 130; e++)
+      if (m.dx == wrap16(tile_t::group_start(e - 129) + LANES - 1)) return e + 1;
+    return -1;
+  endfunction
+
+  task automatic case_budget();
+    int settings[4] = '{118, 119, 120, 127};
+
+    new_session();
+    foreach (settings[s]) add_tile(gen.budget_tile(settings[s]));
+    run_session("group budget 118, 119, 120 and 127 loaded through the ring");
+    if (sb_done_cycle.size() < session_sbs) begin
+      fail("budget: not every superblock completed");
+      return;
+    end
+
+    // Check the list length and time the superblocks
+    foreach (settings[s]) begin
+      tile_t t = tiles[s];
+      int probe = t.superblocks() - 1;
+      int key = {t.cfg.tag[7:0], probe[11:0], 6'd0};
+      int want = t.group_budget();
+      int model_length = budget_length(t.best_messages[80 * probe + 4]);
+      int length = best16_seen.exists(key) ? budget_length(best16_seen[key]) : -1;
+      int worst = 0;
+      for (int n = tile_first_sb[s] + 1; n < tile_first_sb[s] + t.superblocks(); n++)
+        if (sb_done_cycle[n] - sb_done_cycle[n - 1] > worst) worst = int'(sb_done_cycle[n] - sb_done_cycle[n - 1]);
+      $display("  budget %0d: list of %0d groups expected, model %0d, design %0d, superblocks up to %0d cycles",
+               settings[s], want, model_length, length, worst);
+      if (model_length != want) fail($sformatf("budget %0d: the model's list has %0d groups, not %0d", settings[s], model_length, want));
+      if (length != want) fail($sformatf("budget %0d: the design's list has %0d groups, the model's %0d", settings[s], length, want));
+`ifdef IBC_REVISION_B
+      if (worst > SLOT_CYCLES) fail($sformatf("budget %0d: a superblock took %0d cycles, over the slot of %0d", settings[s], worst, SLOT_CYCLES));
+`endif
+      $display("FIGURE budget_%0d_sb_cycles %0d", settings[s], worst);
+    end
   endtask
 
   task automatic case_lags();
@@ -2087,6 +2152,7 @@ module ibc_search_tb;
         "ring": case_ring();
         "resets": case_resets();
         "status": case_status();
+        "budget": case_budget();
         default: fail({"unknown test ", tests[t]});
       endcase
 
