@@ -565,11 +565,13 @@ assumption. The first layout at 833 ps on that floorplan met the clock
 at global route with no overflow, and no report since has named a cause
 in the floorplan, so none of it was changed. The M6 straps over the
 macros stay at 10.8 um, since Run 08 found the gain of the wider pitch
-to be a placement draw. Global placement arranged the units of the
-grade otherwise than in the compact: the result stage stands in the
-southwest beside bank 4, not at the east end of the band, so its port
-registers reach the result pins through about 140 um of buffered wire
-(Run records, Fast 01).
+to be a placement draw. In release 1.2 global placement arranged the
+units of the grade otherwise than in the compact: the result stage stood
+in the southwest beside bank 4, not at the east end of the band, so its
+port registers reached the result pins through about 140 um of buffered
+wire (Run records, Fast 01). Both outlines now place the port registers
+beside their pins before global placement (section I/O budgets), so the
+result stage is drawn to the east edge in either.
 
 A register-to-register path has 833 - 30 = 803 ps at the slow corner,
 against 970 ps at 1.0 GHz. Every stage of the read-path table keeps its
@@ -639,6 +641,18 @@ register, so each stream input is registered next to its pin. An output
 has 1,000 - 450 - 30 = 520 ps from its register, so the result port
 register is placed at the east edge.
 
+In the compact outline and the grade the placement of these registers is
+not left to the placer. Before global placement the pins of the west and
+east edges are placed and held, and each port register of ``src_data``,
+``rec_data``, ``rec_first``, ``pv_data`` and ``res_data`` is put in the
+free row place nearest to its pin and held there until detailed
+placement. The source and result registers then stand about 6 um from
+their pins. The reconstruction and PV pins lie in front of the hash
+table, so their registers stand beyond its east halo, about 31 um from
+the pin. The port register check measures each one on the final layout
+from the centre of its pin to the centre of the cell, along x plus
+along y, and allows 35 um.
+
 The clock uncertainty is 30 ps for setup (300 ps on ``ring_clk``) and
 8 ps for hold. Setup is closed at the slow corner (SS, 0.63 V, 100 C) with
 5% on-chip variation, and hold at both the slow and the fast corner (FF,
@@ -668,6 +682,72 @@ are estimates.
 
 The block is one level (flat), so flat timing across a hierarchy does
 not arise.
+
+Spare cells
+-----------
+
+The bases of the compact outline and the grade carry spare cells, so
+that a functional change can be made once their base layers are fixed,
+by rewiring in metal alone. The changes to expect in this block are
+small:
+
+* A constant or a compare bound in the ring or the candidate generator
+  (a budget limit, a clamp, a tile size) changes one or two bits of a
+  compare, which takes inverters, XOR gates and a NAND or NOR tree.
+* An extra term in a valid or ready condition (validity, result, window
+  writer) takes a two-input AND or OR gate, or an AND-OR.
+* A changed mux select takes an AOI and an OAI gate and an inverter.
+* A new state bit, or a condition delayed by one cycle, takes a
+  flip-flop.
+
+One cluster serves one such change. It holds 14 cells of 1.43 um2:
+
+============ ===== =============================================
+Cell         Count Serves
+============ ===== =============================================
+INVx1        2     inversions, select polarity
+BUFx2        1     a repeater on a longer patch net
+NAND2x1      2     compare and condition terms
+NOR2x1       2     compare and condition terms
+AND2x2       1     an extra term in a condition
+OR2x2        1     an extra term in a condition
+XOR2x1       1     equality of a compare bit
+AOI21x1      1     mux and AND-OR terms
+OAI21x1      1     mux and OR-AND terms
+DFFHQNx1     1     a register bit
+TIELOx1      1     holds the cluster's inputs low
+============ ===== =============================================
+
+Every cell is RVT, so none is an SLVT cell, none is barred by the
+updated kit's rule, and none is a weak (xp) cell that the flow bars.
+
+The clusters are inserted after global placement. The core is cut into
+squares of 20 um, and each square that holds logic gets one cluster,
+anchored at the logic cell nearest to the centroid of the square's
+cells. Where the control units (ring, candidate generator, validity,
+result) hold 40% or more of a square's cells, the square is cut into
+four of 10 um, each with its own cluster. The inputs are tied low by the
+cluster's tie cell and the outputs are left open. The gates and the tie
+nets are marked dont_touch, so that repair neither sizes nor removes
+them, but the flip-flops stay free and are clocked by ``clk``, because a
+held flip-flop stops the clock tree builder. Detailed placement then
+legalizes the clusters with the logic, and the spares count in the
+utilization. The layout writes a map of the spares (name, cell and
+place) with the hand-off views.
+
+The count follows from the pitch and from where the control units lie,
+about 170 clusters and 1.9% of the logic cell area in either base. Every
+logic cell must lie within 25 um of a spare cell, and every cell of a
+control unit within 15 um, measured in a straight line between the
+cells' placement points. The spare check reports the count by cell, the
+area and the largest distance, and fails on a layout without spares, on
+a cluster that lacks a planned cell, on a share outside 1 to 2% or over
+these distances. The figures of each base are in the run records.
+
+A metal-only change synthesizes the new RTL, takes the fan-in cones of
+the registers whose next state changed, maps them onto the spare cells
+nearest to those registers, and connects them to existing nets. The
+cells of the old cones stay in place with their inputs driven.
 
 Kit update
 ----------

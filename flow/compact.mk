@@ -43,6 +43,25 @@ export IBC_UTILIZATION = 60 70
 export IBC_M6_ADJUSTMENT = 0.10
 
 # Placement
+# Port registers of the data buses stand beside their pins from before
+# global placement until detailed placement (Plan of ibc_search, section
+# I/O budgets), so that the placer can't draw a unit away from its edge.
+export IBC_PORT_REGISTERS = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/port_registers.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_held.tcl
+
+# Spare cells after global placement, one cluster to each square of the
+# pitch and one to each quarter where the control units fill a square
+# (Plan of ibc_search, section Spare cells)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export IBC_SPARE_PITCH = 20
+export IBC_SPARE_DENSE = 2
+export IBC_SPARE_DENSE_UNITS = u_ring u_candgen u_validity u_result
+export IBC_SPARE_DENSE_SHARE = 0.4
+export IBC_SPARE_MIX = INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 \
+  NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 \
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 1
+export IBC_SPARE_TIE = TIELOx1_ASAP7_75t_R
 
 # Clock tree
 
