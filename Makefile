@@ -39,7 +39,7 @@ include tools/checks.mk
 include flow/views.mk
 include eco/eco.mk
 
-.PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast ci-early-run signoff clean
+.PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-signoff ci-bench ci-bench-revb ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast ci-early-run signoff clean
 
 lint: lint-rtl
 
@@ -57,7 +57,7 @@ early-synth: $(SYNTH_NETLIST)
 	    || { echo "early: sign-off of the synthesized netlist did not end PARTIAL"; exit 1; }
 
 # Continuous integration
-ci: ci-signoff ci-bench ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast
+ci: ci-signoff ci-bench ci-bench-revb ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast
 	@echo "ci: every step passed"
 
 ci-signoff:
@@ -71,6 +71,18 @@ ci-signoff:
 ci-bench: ci-signoff
 	@echo "ci: bench with the lane probe"
 	$(MAKE) bench
+
+# Revision B's bench, on the configuration of its compact level
+ci-bench-revb: ci-signoff
+	@echo "ci: bench of revision B"
+	signoff run $(COMPACT_MECO_SIGNOFF_CONFIG) --only design,bench --out build/signoff_ci_revb 2>&1 \
+	    | tee build/signoff_ci_revb.log
+	@tail -n 1 build/signoff_ci_revb.log | grep -Eq '^SIGNOFF PARTIAL ' \
+	    || { echo "ci: sign-off of revision B's design and bench did not end PARTIAL"; exit 1; }
+
+ci-check-cases:
+	@echo "ci: spare and port register checks on their bad cases"
+	$(MAKE) check-cases
 
 ci-synth: ci-signoff
 	@echo "ci: synthesis"
@@ -166,6 +178,7 @@ compact: compact-synth compact-final
 own-checks-compact: $(COMPACT_DERIVED)
 	$(MAKE) eco-check ECO_DIR=$(COMPACT) ECO_CHECK_NETLIST=$(COMPACT)/pnr/results/asap7/$(TOP)/base/6_final.v
 	$(MAKE) own-checks $(COMPACT_VARS)
+	$(MAKE) spare-check port-register-check $(COMPACT_VARS)
 
 # 1.2 GHz grade of the compact outline
 FAST := build/ibc_search_fast
@@ -183,6 +196,7 @@ fast: fast-synth fast-final
 own-checks-fast: $(FAST_DERIVED)
 	$(MAKE) eco-check ECO_DIR=$(FAST) ECO_CHECK_NETLIST=$(FAST)/pnr/results/asap7/$(TOP)/base/6_final.v
 	$(MAKE) own-checks vt-leakage $(FAST_VARS)
+	$(MAKE) spare-check port-register-check $(FAST_VARS)
 
 # Revision B by a metal-only change of each product base
 # Each synthesizes revision B with its base's settings, and patches the
@@ -207,6 +221,43 @@ compact-meco-%: $(COMPACT_MECO_DERIVED)
 
 fast-meco-%: $(FAST_MECO_DERIVED)
 	$(MAKE) $* $(FAST_MECO_VARS)
+
+# Spare cells and port registers of the compact outline and the grade
+# (Plan of ibc_search, sections Spare cells and I/O budgets)
+SPARE_TYPES := tielo inv buf nand2 nor2 and2 or2 xor2 aoi21 oai21 dffhqn
+SPARE_LIMITS := --max-distance 25 --max-distance-control 15 --metric euclidean --min-share 1 --max-share 2
+PORT_REGISTER_LIMITS := --max-distance 35
+CASES_DIR := build/checks_cases
+
+.PHONY: spare-check port-register-check check-cases
+
+spare-check:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/spare_map.py $(BUILD)/final/$(TOP).def $(CHECKS_DIR)/spare_map.csv
+	python3 scripts/check_spares.py $(BUILD)/final/$(TOP).def --map $(CHECKS_DIR)/spare_map.csv \
+	    --types $(SPARE_TYPES) $(SPARE_LIMITS) | tee $(CHECKS_DIR)/spares.txt
+
+port-register-check:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_port_registers.py $(BUILD)/final/$(TOP).def $(PORT_REGISTER_LIMITS) \
+	    --listing $(LAYOUT_RESULTS)/3_port_registers.txt | tee $(CHECKS_DIR)/port_registers.txt
+
+# Each of these checks must fail on its bad case, with the fault it is
+# meant to find
+expect_failure = if $(1) > $(CASES_DIR)/$(2).txt 2>&1; then cat $(CASES_DIR)/$(2).txt; \
+  echo "check-cases: $(2) passed"; exit 1; fi; grep -q '$(3)' $(CASES_DIR)/$(2).txt \
+  || { cat $(CASES_DIR)/$(2).txt; echo "check-cases: $(2) failed otherwise"; exit 1; }; \
+  echo "check-cases: $(2) failed as expected"
+
+check-cases:
+	@mkdir -p $(CASES_DIR)
+	@$(call expect_failure,python3 scripts/spare_map.py tests/cases/spares_none.def $(CASES_DIR)/spare_map.csv,spare_map_none,no spare cell)
+	@$(call expect_failure,python3 scripts/check_spares.py tests/cases/spares_none.def --types $(SPARE_TYPES) $(SPARE_LIMITS),spares_none,no spare cell)
+	@$(call expect_failure,python3 scripts/check_spares.py tests/cases/spares_far.def --types $(SPARE_TYPES) $(SPARE_LIMITS),spares_far,u_ring.load_q stands)
+	@$(call expect_failure,python3 scripts/check_spares.py tests/cases/spares_far.def --map tests/cases/spares_missing_type.csv --types $(SPARE_TYPES) --max-distance 100 --max-distance-control 100,spares_missing_type,planned type dffhqn is missing)
+	@$(call expect_failure,python3 scripts/check_spares.py tests/cases/components_unparsed.def --types $(SPARE_TYPES) $(SPARE_LIMITS),spares_unparsed,not understood)
+	@$(call expect_failure,python3 scripts/check_port_registers.py tests/cases/port_registers_far.def $(PORT_REGISTER_LIMITS),port_registers_far,res_data.0.: u_result.res_q.0. stands)
+	@$(call expect_failure,python3 scripts/check_port_registers.py tests/cases/components_unparsed.def $(PORT_REGISTER_LIMITS),port_registers_unparsed,not understood)
 
 # Sign-off
 # Rebuilds every level from clean build folders (baseline, ECO, compact
