@@ -68,5 +68,13 @@ export IBC_SPARE_TIE = TIELOx1_ASAP7_75t_R
 # Routing
 
 # Detailed routing
+# Put a delay cell before each end that misses hold, or keeps under 3 ps
+# of it, on the extracted wires after detailed routing, where setup has
+# 100 ps to give. The estimate before routing missed the clock wires of
+# short scan hops by up to 10 ps.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hold_fix.tcl
+export IBC_HOLD_FIX_MARGIN = 3
+export IBC_HOLD_FIX_SETUP = 100
+export IBC_HOLD_FIX_CELL = HB1xp67_ASAP7_75t_L
 
 # Finishing
