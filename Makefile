@@ -261,15 +261,17 @@ check-cases:
 
 # Sign-off
 # Rebuilds every level from clean build folders (baseline, ECO, compact
-# outline and 1.2 GHz grade), runs every check and the own checks on each,
-# and builds the hand-off views.
+# outline, 1.2 GHz grade and the metal-only revision B of the last two),
+# runs every check and the own checks on each, and builds the hand-off
+# views.
 ECO_SIGNOFF_CONFIG := signoff/ibc_search_eco.toml
 # --release for the release run
 SIGNOFF_FLAGS ?=
 ECO_LAYOUT_RESULTS = $(ECO_RESULTS)
 
 signoff:
-	rm -rf $(BUILD) build/ibc_search_eco $(COMPACT) $(FAST) build/views build/checks build/checks_eco
+	rm -rf $(BUILD) build/ibc_search_eco $(COMPACT) $(FAST) $(COMPACT_MECO) $(FAST_MECO) \
+	    build/views build/checks build/checks_eco
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
 	status=0; \
@@ -281,14 +283,23 @@ signoff:
 	$(MAKE) compact || status=1; \
 	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_compact.log || status=1; \
 	$(MAKE) own-checks-compact || status=1; \
+	$(MAKE) compact-meco || status=1; \
+	signoff run $(COMPACT_MECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_compact_meco.log || status=1; \
+	$(MAKE) own-checks-compact-meco || status=1; \
 	$(MAKE) fast || status=1; \
 	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_fast.log || status=1; \
 	$(MAKE) own-checks-fast || status=1; \
-	$(MAKE) views views-eco views-compact views-fast || status=1; \
+	$(MAKE) fast-meco || status=1; \
+	signoff run $(FAST_MECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_fast_meco.log || status=1; \
+	$(MAKE) own-checks-fast-meco || status=1; \
+	$(MAKE) check-cases || status=1; \
+	$(MAKE) views views-eco views-compact views-fast views-compact-meco views-fast-meco || status=1; \
 	echo "signoff: ibc_search $$(tail -n 1 build/signoff.log)"; \
 	echo "signoff: ibc_search_eco $$(tail -n 1 build/signoff_eco.log)"; \
 	echo "signoff: ibc_search_compact $$(tail -n 1 build/signoff_compact.log)"; \
 	echo "signoff: ibc_search_fast $$(tail -n 1 build/signoff_fast.log)"; \
+	echo "signoff: ibc_search_compact_meco $$(tail -n 1 build/signoff_compact_meco.log)"; \
+	echo "signoff: ibc_search_fast_meco $$(tail -n 1 build/signoff_fast_meco.log)"; \
 	exit $$status
 
 # Own checks of what sign-off does not measure

@@ -42,11 +42,20 @@ views: $(call views_files,$(VIEWS_DIR))
 views-eco: $(call views_files,$(VIEWS_ECO_DIR))
 	tclsh flow/views_check.tcl $(VIEWS_ECO_DIR)
 
-views-compact: $(call views_files,$(VIEWS_COMPACT_DIR))
+views-compact: $(call views_files,$(VIEWS_COMPACT_DIR)) $(VIEWS_COMPACT_DIR)/$(VIEWS_TOP)_spares.csv
 	tclsh flow/views_check.tcl $(VIEWS_COMPACT_DIR)
 
-views-fast: $(call views_files,$(VIEWS_FAST_DIR))
+views-fast: $(call views_files,$(VIEWS_FAST_DIR)) $(VIEWS_FAST_DIR)/$(VIEWS_TOP)_spares.csv
 	VIEWS_CORE_PERIOD_PS=$(FAST_PERIOD_PS) tclsh flow/views_check.tcl $(VIEWS_FAST_DIR)
+
+# Spare map of a base that carries spare cells
+$(VIEWS_COMPACT_DIR)/$(VIEWS_TOP)_spares.csv: build/ibc_search_compact/final/$(VIEWS_TOP).def scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $< $@
+
+$(VIEWS_FAST_DIR)/$(VIEWS_TOP)_spares.csv: build/ibc_search_fast/final/$(VIEWS_TOP).def scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $< $@
 
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
 views-check:
