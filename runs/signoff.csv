@@ -17,24 +17,28 @@ ibc_search,setup_slack_ns,0.114596
 ibc_search,synth_cells,61017
 ibc_search,timed_endpoints,79312
 ibc_search,wire_length_um,1.19562e+06
+ibc_search_compact,bench_budget_118_sb_cycles,7808
+ibc_search_compact,bench_budget_119_sb_cycles,7872
+ibc_search_compact,bench_budget_120_sb_cycles,7936
+ibc_search_compact,bench_budget_127_sb_cycles,7936
 ibc_search_compact,bench_lanes,3
 ibc_search_compact,bench_pv_latency_cycles,12
 ibc_search_compact,bench_sb_candidates,22656
 ibc_search_compact,bench_sb_cycles,7818
 ibc_search_compact,candidates_per_lane,7552
-ibc_search_compact,cell_area_um2,13098.3
+ibc_search_compact,cell_area_um2,12929.1
 ibc_search_compact,core_area_um2,60634.1
 ibc_search_compact,die_area_um2,64963.8
 ibc_search_compact,excepted_endpoints,272
 ibc_search_compact,exceptions,13
-ibc_search_compact,hold_slack_ns,0.00562
+ibc_search_compact,hold_slack_ns,0.001912
 ibc_search_compact,max_delays_ns,11
 ibc_search_compact,period_ns,1
-ibc_search_compact,power_mw,128.911
-ibc_search_compact,setup_slack_ns,0.059654
+ibc_search_compact,power_mw,128.416
+ibc_search_compact,setup_slack_ns,0.111628
 ibc_search_compact,synth_cells,62640
 ibc_search_compact,timed_endpoints,79312
-ibc_search_compact,wire_length_um,1.13416e+06
+ibc_search_compact,wire_length_um,1.14423e+06
 ibc_search_eco,bench_lanes,3
 ibc_search_eco,bench_pv_latency_cycles,12
 ibc_search_eco,bench_sb_candidates,22656
@@ -53,21 +57,25 @@ ibc_search_eco,setup_slack_ns,0.12794
 ibc_search_eco,synth_cells,61017
 ibc_search_eco,timed_endpoints,79312
 ibc_search_eco,wire_length_um,1.20363e+06
+ibc_search_fast,bench_budget_118_sb_cycles,7808
+ibc_search_fast,bench_budget_119_sb_cycles,7872
+ibc_search_fast,bench_budget_120_sb_cycles,7936
+ibc_search_fast,bench_budget_127_sb_cycles,7936
 ibc_search_fast,bench_lanes,3
 ibc_search_fast,bench_pv_latency_cycles,12
 ibc_search_fast,bench_sb_candidates,22656
 ibc_search_fast,bench_sb_cycles,7818
 ibc_search_fast,candidates_per_lane,7552
-ibc_search_fast,cell_area_um2,12640.7
+ibc_search_fast,cell_area_um2,12795
 ibc_search_fast,core_area_um2,60634.1
 ibc_search_fast,die_area_um2,64963.8
 ibc_search_fast,excepted_endpoints,272
 ibc_search_fast,exceptions,13
-ibc_search_fast,hold_slack_ns,0.001911
+ibc_search_fast,hold_slack_ns,0.004145
 ibc_search_fast,max_delays_ns,10.833
 ibc_search_fast,period_ns,0.833
-ibc_search_fast,power_mw,152.935
-ibc_search_fast,setup_slack_ns,0.072065
+ibc_search_fast,power_mw,153.912
+ibc_search_fast,setup_slack_ns,0.066516
 ibc_search_fast,synth_cells,62203
 ibc_search_fast,timed_endpoints,79312
-ibc_search_fast,wire_length_um,1.13463e+06
+ibc_search_fast,wire_length_um,1.12852e+06
