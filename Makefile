@@ -38,6 +38,8 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/meco.mk
+include tools/meco.mk
 
 .PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-signoff ci-bench ci-bench-revb ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast ci-early-run signoff clean
 
@@ -222,24 +224,54 @@ compact-meco-%: $(COMPACT_MECO_DERIVED)
 fast-meco-%: $(FAST_MECO_DERIVED)
 	$(MAKE) $* $(FAST_MECO_VARS)
 
+# Named here, so that compact-% and fast-% don't take them. Each needs its
+# base's final database and does not rebuild it.
+.PHONY: compact-meco fast-meco own-checks-compact-meco own-checks-fast-meco
+compact-meco: compact-meco-synth compact-meco-meco
+
+fast-meco: fast-meco-synth fast-meco-meco
+
+# Own checks of a revision B level: no banned cell, scan shift through
+# the base's chains, reset of revision B, clocks, Vt mix, the floorplan,
+# the spares and the port registers of the patched database
+meco_check_vars = LAYOUT_RESULTS=$(CURDIR)/$(1)/pnr/results/asap7/$(TOP)/meco
+define meco_own_checks
+	$(MAKE) eco-check ECO_DIR=$(1) ECO_CHECK_NETLIST=$(1)/$(TOP).v
+	$(MAKE) scan-check $(2) $(call meco_check_vars,$(1)) SCAN_CHAINS=$(CURDIR)/$(3)/pnr/results/asap7/$(TOP)/base/4_scan_chains.txt
+	$(MAKE) reset-check clock-report $(2) $(call meco_check_vars,$(1))
+	tclsh scripts/check_vt_mix.tcl $(1)/$(TOP).def 35
+	LAYOUT_ODB=$(CURDIR)/$(1)/pnr/results/asap7/$(TOP)/meco/6_final.odb LAYOUT_CONFIG=$(CURDIR)/flow/compact.mk \
+	    LAYOUT_CONFIG_FILES="$(CURDIR)/flow/config.mk $(CURDIR)/flow/compact.mk" \
+	    $(PNR) -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl
+	$(MAKE) spare-check port-register-check $(2) CHECK_DEF=$(1)/$(TOP).def \
+	    LAYOUT_RESULTS=$(CURDIR)/$(3)/pnr/results/asap7/$(TOP)/base
+endef
+
+own-checks-compact-meco: $(COMPACT_MECO_DERIVED)
+	$(call meco_own_checks,$(COMPACT_MECO),$(COMPACT_MECO_VARS),$(COMPACT))
+
+own-checks-fast-meco: $(FAST_MECO_DERIVED)
+	$(call meco_own_checks,$(FAST_MECO),$(FAST_MECO_VARS),$(FAST))
+
 # Spare cells and port registers of the compact outline and the grade
 # (Plan of ibc_search, sections Spare cells and I/O budgets)
 SPARE_TYPES := tielo inv buf nand2 nor2 and2 or2 xor2 aoi21 oai21 dffhqn
 SPARE_LIMITS := --max-distance 25 --max-distance-control 15 --metric euclidean --min-share 1 --max-share 2
 PORT_REGISTER_LIMITS := --max-distance 35
 CASES_DIR := build/checks_cases
+CHECK_DEF ?= $(BUILD)/final/$(TOP).def
 
 .PHONY: spare-check port-register-check check-cases
 
 spare-check:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/spare_map.py $(BUILD)/final/$(TOP).def $(CHECKS_DIR)/spare_map.csv
-	python3 scripts/check_spares.py $(BUILD)/final/$(TOP).def --map $(CHECKS_DIR)/spare_map.csv \
+	python3 scripts/spare_map.py $(CHECK_DEF) $(CHECKS_DIR)/spare_map.csv
+	python3 scripts/check_spares.py $(CHECK_DEF) --map $(CHECKS_DIR)/spare_map.csv \
 	    --types $(SPARE_TYPES) $(SPARE_LIMITS) | tee $(CHECKS_DIR)/spares.txt
 
 port-register-check:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_port_registers.py $(BUILD)/final/$(TOP).def $(PORT_REGISTER_LIMITS) \
+	python3 scripts/check_port_registers.py $(CHECK_DEF) $(PORT_REGISTER_LIMITS) \
 	    --listing $(LAYOUT_RESULTS)/3_port_registers.txt | tee $(CHECKS_DIR)/port_registers.txt
 
 # Each of these checks must fail on its bad case, with the fault it is
@@ -249,7 +281,7 @@ expect_failure = if $(1) > $(CASES_DIR)/$(2).txt 2>&1; then cat $(CASES_DIR)/$(2
   || { cat $(CASES_DIR)/$(2).txt; echo "check-cases: $(2) failed otherwise"; exit 1; }; \
   echo "check-cases: $(2) failed as expected"
 
-check-cases:
+check-cases: meco-check-cases
 	@mkdir -p $(CASES_DIR)
 	@$(call expect_failure,python3 scripts/spare_map.py tests/cases/spares_none.def $(CASES_DIR)/spare_map.csv,spare_map_none,no spare cell)
 	@$(call expect_failure,python3 scripts/check_spares.py tests/cases/spares_none.def --types $(SPARE_TYPES) $(SPARE_LIMITS),spares_none,no spare cell)
