@@ -13,6 +13,12 @@ VIEWS_COMPACT_RULES ?= build/ibc_search_compact/rcx_patterns.rules
 VIEWS_FAST_SOURCE ?= build/ibc_search_fast/pnr/results/asap7/ibc_search/base
 VIEWS_FAST_DIR ?= build/views/ibc_search_fast
 VIEWS_FAST_RULES ?= build/ibc_search_fast/rcx_patterns.rules
+VIEWS_COMPACT_MECO_SOURCE ?= build/ibc_search_compact_meco/pnr/results/asap7/ibc_search/meco
+VIEWS_COMPACT_MECO_DIR ?= build/views/ibc_search_compact_meco
+VIEWS_COMPACT_MECO_RULES ?= build/ibc_search_compact_meco/rcx_patterns.rules
+VIEWS_FAST_MECO_SOURCE ?= build/ibc_search_fast_meco/pnr/results/asap7/ibc_search/meco
+VIEWS_FAST_MECO_DIR ?= build/views/ibc_search_fast_meco
+VIEWS_FAST_MECO_RULES ?= build/ibc_search_fast_meco/rcx_patterns.rules
 VIEWS_KIT_LIST ?= build/views/kit.txt
 VIEWS_CONFIG ?= $(CURDIR)/flow/config.mk
 VIEWS_SDC ?= flow/ibc_search.sdc
@@ -34,7 +40,7 @@ views_layout = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb $(VIEWS_TOP)
   $(VIEWS_TOP).def)) $(1)/6_final.odb)
 views_gds = $(firstword $(wildcard $(addprefix $(1)/,6_final.gds $(VIEWS_TOP).gds)) $(1)/6_final.gds)
 
-.PHONY: views views-eco views-compact views-fast views-check floorplan-picture
+.PHONY: views views-eco views-compact views-fast views-compact-meco views-fast-meco views-check floorplan-picture
 
 views: $(call views_files,$(VIEWS_DIR))
 	tclsh flow/views_check.tcl $(VIEWS_DIR)
@@ -48,7 +54,24 @@ views-compact: $(call views_files,$(VIEWS_COMPACT_DIR)) $(VIEWS_COMPACT_DIR)/$(V
 views-fast: $(call views_files,$(VIEWS_FAST_DIR)) $(VIEWS_FAST_DIR)/$(VIEWS_TOP)_spares.csv
 	VIEWS_CORE_PERIOD_PS=$(FAST_PERIOD_PS) tclsh flow/views_check.tcl $(VIEWS_FAST_DIR)
 
-# Spare map of a base that carries spare cells
+views-compact-meco: $(call views_files,$(VIEWS_COMPACT_MECO_DIR)) $(VIEWS_COMPACT_MECO_DIR)/$(VIEWS_TOP)_spares.csv
+	tclsh flow/views_check.tcl $(VIEWS_COMPACT_MECO_DIR)
+
+views-fast-meco: $(call views_files,$(VIEWS_FAST_MECO_DIR)) $(VIEWS_FAST_MECO_DIR)/$(VIEWS_TOP)_spares.csv
+	VIEWS_CORE_PERIOD_PS=$(FAST_PERIOD_PS) tclsh flow/views_check.tcl $(VIEWS_FAST_MECO_DIR)
+
+# Spare map of a database that carries spare cells. After a metal-only
+# change the map still lists the spares that the patch took, since they
+# keep their names.
+$(VIEWS_COMPACT_MECO_DIR)/$(VIEWS_TOP)_spares.csv: build/ibc_search_compact_meco/$(VIEWS_TOP).def scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $< $@
+
+$(VIEWS_FAST_MECO_DIR)/$(VIEWS_TOP)_spares.csv: build/ibc_search_fast_meco/$(VIEWS_TOP).def scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $< $@
+
+# Spare maps of the bases
 $(VIEWS_COMPACT_DIR)/$(VIEWS_TOP)_spares.csv: build/ibc_search_compact/final/$(VIEWS_TOP).def scripts/spare_map.py
 	@mkdir -p $(@D)
 	python3 scripts/spare_map.py $< $@
@@ -168,6 +191,10 @@ $(eval $(call views_rules,$(VIEWS_COMPACT_SOURCE),$(VIEWS_COMPACT_DIR),$(VIEWS_C
 
 # The 1.2 GHz grade keeps the compact's outline and extraction rules.
 $(eval $(call views_rules,$(VIEWS_FAST_SOURCE),$(VIEWS_FAST_DIR),$(VIEWS_FAST_RULES),$(FAST_PERIOD_PS)))
+
+# The revision B levels are views of their patched databases.
+$(eval $(call views_rules,$(VIEWS_COMPACT_MECO_SOURCE),$(VIEWS_COMPACT_MECO_DIR),$(VIEWS_COMPACT_MECO_RULES)))
+$(eval $(call views_rules,$(VIEWS_FAST_MECO_SOURCE),$(VIEWS_FAST_MECO_DIR),$(VIEWS_FAST_MECO_RULES),$(FAST_PERIOD_PS)))
 
 # Floorplan picture
 # The picture is drawn by OpenROAD's GUI, which can't read the router's
