@@ -108,3 +108,11 @@ meco-check-cases:
 	@$(call expect_failure,python3 -B scripts/meco_patch.py map --out $(MECO_CASES_DIR)/patch --lib $(MECO_LIBERTY) --masters INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R,meco_spares_out,the spares run out)
 	@$(call expect_failure,python3 -B scripts/meco_patch.py prove --out $(MECO_CASES_DIR)/patch --lib $(MECO_LIBERTY) --hold scan_en=0 --mapped $(MECO_CASES)/meco_mapped_bad.v --revision $(MECO_CASES)/meco_revision.v --routed $(MECO_CASES)/meco_routed.v,meco_bad_patch,the mapped patch differs from the revision at r1)
 	@$(call expect_failure,python3 -B scripts/meco_patch.py check --out $(MECO_CASES_DIR)/check --lib $(MECO_LIBERTY) --hold scan_en=0 --revision $(MECO_CASES)/meco_revision.v --netlist $(MECO_CASES)/meco_routed.v,meco_unpatched,endpoints differ from the revision: reg:r1)
+
+# Worst setup path of each class and worst hold paths of the patched
+# database, on its own extraction
+.PHONY: meco-path-classes
+meco-path-classes:
+	$(MECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl RUN_LOG_NAME_STEM=6_final_classes \
+	    PATHS_STAGE=6_final
+	@grep '^path_classes:' $(MECO_WORK)/logs/asap7/$(TOP)/meco/6_final_classes.log
