@@ -3,7 +3,7 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02 and B03, whose
+reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01 and M02, whose
 figures are the sign-off command's. Run 04's area is that of the three-lane netlist, macros
 included. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command. In rows B01 to B03, (C) marks the
@@ -60,17 +60,21 @@ F06   F05, inner nets named     GDS, full      +72.1 ps   0        +1.9 ps  0   
       levels; ECO, compact and
       grade figures equal E01,
       C01 and F06
-B01   product bases: port        global route   +63.2 ps   n/a      n/a      1 (C),    n/a   n/a
-      registers held, spares     (C), final     (C)                          0 (G)
-      (Base 01)                  report (G)
-B02   supply pins free, split    GDS, full      +111.6 ps  0        -6.1 ps  0         0     n/a
-      share 40%                  sign-off FAIL  (C),                (C),
-                                 (C), PASS (G)  +66.5 ps            +4.1 ps
-                                                (G)                 (G)
-B03   delay cells after          GDS, full      +111.6 ps  0        +1.9 ps  0         0     41,453
-      detailed routing on        sign-off PASS  (C),                (C),               (C),
-      ends under 3 ps of hold    both           +66.5 ps            +4.1 ps            41,319
-                                                (G)                 (G)                (G)
+B01   product bases: port       global route   +63.2 ps   n/a      n/a      1 (C),    n/a   n/a
+      registers held, spares    (C), final     (C)                          0 (G)
+      (Base 01)                 report (G)
+B02   supply pins free, split   GDS, full      +111.6 ps  0        -6.1 ps  0         0     n/a
+      share 40%                 sign-off FAIL  (C),                (C),
+                                (C), PASS (G)  +66.5 ps            +4.1 ps
+                                               (G)                 (G)
+B03   delay cells after         GDS, full      +111.6 ps  0        +1.9 ps  0         0     41,453
+      detailed routing on       sign-off PASS  (C),                (C),                     (C),
+      ends under 3 ps of hold   both           +66.5 ps            +4.1 ps                  41,319
+                                               (G)                 (G)                      (G)
+M01   revision B on the compact GDS, full      +111.6 ps  0        +1.9 ps  n/a       0     41,453
+      base, metal only          sign-off PASS
+M02   revision B on the grade's GDS, full      +41.0 ps   0        +4.1 ps  n/a       0     41,319
+      base, metal only          sign-off PASS
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
@@ -91,3 +95,5 @@ Records:
    fast02_against_compact
    base01_spares_ports
    base02_against_release12
+   meco01_compact
+   meco02_fast

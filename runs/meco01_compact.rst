@@ -46,8 +46,10 @@ The frozen check of sign-off compares the final DEF with the base's:
 ``base_layers``, ports, pins, pin order, outline, the clock tree and
 the M8 and M9 layers all hold. The router's figures are its extraction
 of the final database (``make compact-meco-meco-path-classes``), before
-and after the change. Sign-off figures of this level are in
-``runs/signoff_excerpt_compact_meco.txt``.
+and after the change. Sign-off passed the level with 29 checks
+(``runs/signoff_excerpt_compact_meco.txt``): setup +111.6 ps at SS, hold
++1.9 ps at FF, 49 nets rerouted, equivalence with revision B's netlist,
+the rtl check and gate simulation against revision B.
 
 Not run: the bench on the patched netlist beyond sign-off's gate
 simulation, and a second patch on the remaining spares.

@@ -40,5 +40,8 @@ in the router's timing. It runs from the candidate generator in the
 southwest through the load condition of the active configuration and
 the patch, whose spares stand up to 19.3 um from the registers. The
 change spent 28 ps of the base's margin and leaves about 30 ps for a
-later one on these registers. Sign-off figures of this level are in
-``runs/signoff_excerpt_fast_meco.txt``.
+later one on these registers. Sign-off, on its own extraction, puts
+the same path at +41.0 ps and passed the level with 29 checks
+(``runs/signoff_excerpt_fast_meco.txt``): hold +4.1 ps at FF, port
+register skew 24.5 ps, 53 nets rerouted and no cell added, removed,
+resized or moved.

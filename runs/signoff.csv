@@ -1,4 +1,8 @@
 name,figure,value
+ibc_search,bench_budget_118_sb_cycles,7808
+ibc_search,bench_budget_119_sb_cycles,7872
+ibc_search,bench_budget_120_sb_cycles,7936
+ibc_search,bench_budget_127_sb_cycles,7936
 ibc_search,bench_lanes,3
 ibc_search,bench_pv_latency_cycles,12
 ibc_search,bench_sb_candidates,22656
@@ -39,6 +43,32 @@ ibc_search_compact,setup_slack_ns,0.111628
 ibc_search_compact,synth_cells,62640
 ibc_search_compact,timed_endpoints,79312
 ibc_search_compact,wire_length_um,1.14423e+06
+ibc_search_compact_meco,bench_budget_118_sb_cycles,7808
+ibc_search_compact_meco,bench_budget_119_sb_cycles,7808
+ibc_search_compact_meco,bench_budget_120_sb_cycles,7808
+ibc_search_compact_meco,bench_budget_127_sb_cycles,7808
+ibc_search_compact_meco,bench_lanes,3
+ibc_search_compact_meco,bench_pv_latency_cycles,12
+ibc_search_compact_meco,bench_sb_candidates,22656
+ibc_search_compact_meco,bench_sb_cycles,7818
+ibc_search_compact_meco,candidates_per_lane,7552
+ibc_search_compact_meco,cell_area_um2,12929.1
+ibc_search_compact_meco,core_area_um2,60634.1
+ibc_search_compact_meco,die_area_um2,64963.8
+ibc_search_compact_meco,excepted_endpoints,272
+ibc_search_compact_meco,exceptions,13
+ibc_search_compact_meco,hold_slack_ns,0.001912
+ibc_search_compact_meco,max_delays_ns,11
+ibc_search_compact_meco,period_ns,1
+ibc_search_compact_meco,power_mw,128.416
+ibc_search_compact_meco,setup_slack_ns,0.111628
+ibc_search_compact_meco,synth_cells,62720
+ibc_search_compact_meco,timed_endpoints,79312
+ibc_search_compact_meco,wire_length_um,1.14478e+06
+ibc_search_eco,bench_budget_118_sb_cycles,7808
+ibc_search_eco,bench_budget_119_sb_cycles,7872
+ibc_search_eco,bench_budget_120_sb_cycles,7936
+ibc_search_eco,bench_budget_127_sb_cycles,7936
 ibc_search_eco,bench_lanes,3
 ibc_search_eco,bench_pv_latency_cycles,12
 ibc_search_eco,bench_sb_candidates,22656
@@ -79,3 +109,25 @@ ibc_search_fast,setup_slack_ns,0.066516
 ibc_search_fast,synth_cells,62203
 ibc_search_fast,timed_endpoints,79312
 ibc_search_fast,wire_length_um,1.12852e+06
+ibc_search_fast_meco,bench_budget_118_sb_cycles,7808
+ibc_search_fast_meco,bench_budget_119_sb_cycles,7808
+ibc_search_fast_meco,bench_budget_120_sb_cycles,7808
+ibc_search_fast_meco,bench_budget_127_sb_cycles,7808
+ibc_search_fast_meco,bench_lanes,3
+ibc_search_fast_meco,bench_pv_latency_cycles,12
+ibc_search_fast_meco,bench_sb_candidates,22656
+ibc_search_fast_meco,bench_sb_cycles,7818
+ibc_search_fast_meco,candidates_per_lane,7552
+ibc_search_fast_meco,cell_area_um2,12795
+ibc_search_fast_meco,core_area_um2,60634.1
+ibc_search_fast_meco,die_area_um2,64963.8
+ibc_search_fast_meco,excepted_endpoints,272
+ibc_search_fast_meco,exceptions,13
+ibc_search_fast_meco,hold_slack_ns,0.004145
+ibc_search_fast_meco,max_delays_ns,10.833
+ibc_search_fast_meco,period_ns,0.833
+ibc_search_fast_meco,power_mw,153.913
+ibc_search_fast_meco,setup_slack_ns,0.041033
+ibc_search_fast_meco,synth_cells,63297
+ibc_search_fast_meco,timed_endpoints,79312
+ibc_search_fast_meco,wire_length_um,1.12896e+06
