@@ -77,6 +77,7 @@ ci-bench: ci-signoff
 # Revision B's bench, on the configuration of its compact level
 ci-bench-revb: ci-signoff
 	@echo "ci: bench of revision B"
+	$(MAKE) $(COMPACT_MECO_DERIVED)
 	signoff run $(COMPACT_MECO_SIGNOFF_CONFIG) --only design,bench --out build/signoff_ci_revb 2>&1 \
 	    | tee build/signoff_ci_revb.log
 	@tail -n 1 build/signoff_ci_revb.log | grep -Eq '^SIGNOFF PARTIAL ' \
