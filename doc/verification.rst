@@ -15,7 +15,7 @@ Runs
 
 The twelve runs below are those that the sign-off command builds with
 its simulator and repeats for coverage, mutants and the gate-level
-netlists. Together they take about 31 s of simulation. The bench and the
+netlists. Together they take about 30 to 33 s of simulation. The bench and the
 design are built with three lanes, the design's default. Defining
 ``IBC_LANES`` builds both at another lane count, and all twelve runs
 also pass at four lanes.
@@ -31,7 +31,8 @@ widths                tiles 1 to 8, 10 and 16 superblocks wide, heights and widt
 tiles                 back-to-back tiles with other bounds, lambda and pattern
 directed              the review's vectors (-448, -68) and (-452, -60), rate deciding the
                       16x16 winner, repeated glyphs, every column phase, full PV rate,
-                      equal-cost ties, hash hits in every lookup slot
+                      equal-cost ties, hash hits in every lookup slot; then the group
+                      budget case (below)
 lags                  reconstruction lag 0 to 5 superblocks, and reconstruction as early
                       as the interface allows
 ring                  loads early, late and twice per tile, stale and early tags, load
@@ -54,6 +55,31 @@ cycles per superblock    7,818    at most 8,000
 candidates per lane      7,552    at least 7,500
 PV latency               12       at most 12
 ======================== ======== ===================
+
+The group budget case loads 118, 119, 120 and 127 through the ring,
+one 4 by 2 tile each, and reads the list length from the best vector of
+a probe block whose best candidate is the last lane of the last group
+in its list. The model and the design must both give the clamped budget,
+which is the length in groups: 118, 119, 120 and 120 in revision A, and
+118 at every setting in revision B (Specification of ibc_search,
+section Revisions). The run prints the longest superblock of each tile
+(``FIGURE budget_N_sb_cycles``) and, in revision B, fails on any above
+8,000 cycles:
+
+============ =========== ===========
+Budget       Revision A  Revision B
+============ =========== ===========
+118          7,808       7,808
+119          7,872       7,808
+120          7,936       7,808
+127          7,936       7,808
+============ =========== ===========
+
+Revision B's bench fails on revision A's RTL on the list length (119
+and 120 groups against the model's 118). The cycle limit alone would
+not: the tile runs with the hash off and no block or superblock change
+takes its full time, so revision A stays under 8,000 cycles here even
+at 120, below the 8,128 cycles of the Plan (section Lanes).
 
 The candidate count can be taken at two places. With ``IBC_PROBE``
 defined, a probe bound into the result unit counts the candidates that
