@@ -491,9 +491,9 @@ layout or check target runs on it as ``make fast-TARGET``.
 of the table in Port budgets, in the same absolute times, counted from
 the mean clock arrival. At 833 ps and 30 ps of uncertainty an input
 leaves 403 ps to its first register inside the block and an output
-353 ps from its register. The grade meets them with +121.5 ps on the
-outputs and its port registers within 21.1 ps of the mean arrival
-(sign-off allows 5% of the period, 41.65 ps).
+353 ps from its register. Its port registers stand beside their pins
+and within 24.5 ps of the mean arrival (sign-off allows 5% of the
+period, 41.65 ps).
 
 The input hold margin is smaller than in the other levels. With the
 constraints' ``BUFx4_ASAP7_75t_L`` driver the worst hold path of the
@@ -514,3 +514,26 @@ the macros' estimate (7.2 mW for each 256x256 macro and 4.8 mW for the
 hash table, scaled with the clock). The static drop at that power is
 1.89% on VDD and 1.59% on VSS with the bumps of the Power section. These
 figures are estimates, like every figure that rests on the SRAM views.
+
+Spare cells and revision B
+--------------------------
+
+The compact derivative and the grade carry about 170 clusters of spare
+cells each (Plan of ibc_search, section Spare cells), so that a later
+fix can be made in metal alone. ``make views-compact`` and ``make
+views-fast`` add the spare map ``ibc_search_spares.csv`` to the views,
+with the name, type, cell and place (um) of every spare and its
+cluster. The spares have their inputs tied low and their outputs open,
+so they have no function, and the gates are marked dont_touch. Keep
+them in any chip-level repair.
+
+``ibc_search_compact_meco`` and ``ibc_search_fast_meco`` are revision B
+of those two databases (``make compact-meco``, ``make fast-meco``). Their
+cells, places, pins, outline, clock tree and M8 and M9 are those of
+their bases, which the sign-off command's frozen check shows, so they
+drop into the same place in the encoder core without any change to its
+floorplan or grid. Only the ``group_budget`` clamp differs (section
+Configuration). ``make views-compact-meco`` and ``make views-fast-meco``
+write their views into ``build/views/``, with the spare map, in which
+the 24 and 26 spares that revision B uses keep their names.
+
