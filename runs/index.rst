@@ -3,7 +3,7 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01 and M02, whose
+reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01, M02 and 1.3, whose
 figures are the sign-off command's. Run 04's area is that of the three-lane netlist, macros
 included. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command. In rows B01 to B03, (C) marks the
@@ -75,6 +75,10 @@ M01   revision B on the compact GDS, full      +111.6 ps  0        +1.9 ps  n/a 
       base, metal only          sign-off PASS
 M02   revision B on the grade's GDS, full      +41.0 ps   0        +4.1 ps  n/a       0     41,319
       base, metal only          sign-off PASS
+1.3   release run of e705d48,   GDS, release   +114.6 ps  0        +1.4 ps  0         0     41,325
+      clean clone beside the    sign-off PASS
+      locked limits, all six    for all six
+      levels
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
