@@ -59,7 +59,7 @@ early-synth: $(SYNTH_NETLIST)
 	    || { echo "early: sign-off of the synthesized netlist did not end PARTIAL"; exit 1; }
 
 # Continuous integration
-ci: ci-signoff ci-bench ci-bench-revb ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast
+ci: ci-signoff ci-bench ci-bench-revb ci-check-cases ci-lookup-proof ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast
 	@echo "ci: every step passed"
 
 ci-signoff:
@@ -86,6 +86,10 @@ ci-bench-revb: ci-signoff
 ci-check-cases:
 	@echo "ci: spare and port register checks on their bad cases"
 	$(MAKE) check-cases
+
+ci-lookup-proof:
+	@echo "ci: lookup proof of the store word 13 clock mutant, and its bad case"
+	$(MAKE) lookup-proof lookup-proof-case
 
 ci-synth: ci-signoff
 	@echo "ci: synthesis"
@@ -262,7 +266,21 @@ PORT_REGISTER_LIMITS := --max-distance 35
 CASES_DIR := build/checks_cases
 CHECK_DEF ?= $(BUILD)/final/$(TOP).def
 
-.PHONY: spare-check port-register-check check-cases
+.PHONY: spare-check port-register-check check-cases lookup-proof lookup-proof-case
+
+# Lookups against the store writes that the store word 13 clock mutant
+# needs (Verification of ibc_search, section Coverage and mutants). The proof
+# must pass; on the bad case (the intake no longer waits for the main pass)
+# the search without invariants must find a counterexample to the property.
+PROOF_DIR := build/proofs
+
+lookup-proof:
+	@mkdir -p $(PROOF_DIR)
+	python3 tests/mutant_store13_lookup_proof.py --work $(PROOF_DIR)/lookup | tee $(PROOF_DIR)/lookup.txt
+
+lookup-proof-case:
+	@mkdir -p $(CASES_DIR)
+	@$(call expect_failure,python3 tests/mutant_store13_lookup_proof.py --pdr --limit 600 --work $(PROOF_DIR)/lookup_case --patch tests/cases/lookup_intake_unbounded.patch,lookup_intake_unbounded,lookup property fail)
 
 spare-check:
 	@mkdir -p $(CHECKS_DIR)
