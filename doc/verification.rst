@@ -135,18 +135,61 @@ bench:
   lookup. With the mutant, all twelve runs pass in the simulator and in
   Verilator, and with ``tests/cases/mutant_store13_clock_bad.patch``
   (word 13 takes the enable of word 12) the first run fails.
-  ``tests/mutant_store13_clock_proof.py`` proves the source buffer part
-  by k-induction (depth 8 half cycles, both clock edges) under the
-  assumption that entry 6 is not looked up at the edge that writes word
-  13, and finds the half-cycle difference at once without it. Its proof
-  that the scheduler, the hash unit and the source buffer never make
-  such a lookup stayed undecided at the 20-minute limit of its PDR
-  engine, so the script ends FAIL. That model holds ``cfg_hash_en``
-  constant, takes the list-end flag as a free input and builds four
-  lanes, not the three of the design. The script fails within seconds,
-  with a counterexample, on the bad patch. The mutant therefore stays
-  listed as a survivor, one that by the argument above no stimulus at
-  the ports reaches.
+
+  Two decided proofs now make the argument complete for ``scan_en``
+  low, as in every functional run and in the bench (``scan_en`` is the
+  scan shift enable, Specification of ibc_search, section Scan).
+
+  1. ``tests/mutant_store13_clock_proof.py`` proves the source buffer
+     part by k-induction (depth 8 half cycles, both clock edges): every
+     output of the mutated source buffer equals the design's, the lookup
+     block at every edge where it is read, under the assumption that
+     entry 6 is not looked up at the edge that writes word 13. It finds
+     the half-cycle difference at once without that assumption, and
+     fails within seconds, with a counterexample, on the bad patch. Its
+     second step, a search without invariants for the lookup property
+     on a model that keeps the hash table and the source store as
+     registers, holds ``cfg_hash_en`` constant and builds four lanes,
+     stays undecided at its 20-minute limit, so that script still ends
+     FAIL. It is kept as it is and is a listed miss.
+  2. ``tests/mutant_store13_lookup_proof.py`` (``make lookup-proof``)
+     proves that assumption: the hash unit takes no lookup of entry 6
+     in a cycle where word 13 is written. Its model joins the scheduler
+     with the design's three lanes, the hash unit and the source
+     buffer, lets ``hash_en`` change at every tile start, and leaves
+     every other input free. It cuts only what does not order loads,
+     lookups and answers, each cut making the model freer than the
+     design: the table contents, the store data, the list end, the end
+     of the hash clear, the last beat and last load of a source
+     superblock, the tile end, the written count test, the insert plan,
+     the superblock's last PV beat (any beat of a block whose index ends
+     in 7) and the insert hold until a superblock's first lookup. The
+     property is proved by k-induction at depth 8 together with 33
+     invariants, the chief of which: loaded blocks not yet looked up
+     are at most the loads of the outstanding 16x16 blocks, and each
+     record's answers plus its lookups in the hash pipeline equal the
+     lookups taken of its block, so that a main pass starts only after
+     its block's four lookups and the intake takes a block only after
+     the block eight before it has been looked up. A cover run then
+     reaches a lookup of entry 6, a write of word 13 and a lookup of
+     another entry at such a write within 40 cycles, which shows that
+     the assumptions leave those events possible. On
+     ``tests/cases/lookup_intake_unbounded.patch`` (the intake no
+     longer waits for a main pass) the induction fails, and the search
+     without invariants (``--pdr``) finds a counterexample to the
+     property at step 48 (``make lookup-proof-case``, run in CI). On the
+     design the same search stayed undecided: without the phase cuts it
+     ran to its 50-minute limit, and with all of them it was stopped
+     after 43 minutes, which is why the invariants are written out.
+
+  The hash unit reads ``lookup_source`` only at the edge that takes a
+  lookup (its first slot takes ``lk_block`` only then), and no other
+  unit reads it, so the two proofs together show that with ``scan_en``
+  low no stimulus at the ports makes the mutant differ from the design.
+  The mutant still counts as a survivor in the sign-off mutant score.
+  With ``scan_en`` high every store clock gate is open and the mutant
+  takes each read at the other clock edge, but scan mode has no
+  functional result to compare.
 
 Own checks
 ----------
