@@ -47,6 +47,9 @@ module ibc_candgen #(
   output logic [3:0]         search_pv_copy,
   output logic [4:0]         search_rq,
   output logic [5:0]         search_cg,
+`ifdef IBC_LOW_POWER
+  output logic               search_third_quad,
+`endif
   input  logic               search_gnt,
   input  logic               write_req,
   input  logic               hash_req,
@@ -637,6 +640,57 @@ module ibc_candgen #(
     end
   end
 
+`ifdef IBC_LOW_POWER
+  // Clock each record field only when it is written
+  // These registers load once a block, so each group gets its own gate.
+  for (genvar k = 0; k < 8; k++) begin : g_record_pv
+    logic pv_clk;
+    logic hit_clk;
+
+    ibc_clock_gate u_pv_gate (
+      .clk         (clk),
+      .enable      (record_write[k]),
+      .test_enable (scan_en),
+      .gclk        (pv_clk)
+    );
+
+    always_ff @(posedge pv_clk) begin
+      record_pv0_q[k / 4][k % 4] <= pv_data_q[31:0];
+      record_pv1_q[k / 4][k % 4] <= pv_data_q[63:32];
+    end
+
+    ibc_clock_gate u_hit_gate (
+      .clk         (clk),
+      .enable      (hit_write_q[k]),
+      .test_enable (scan_en),
+      .gclk        (hit_clk)
+    );
+
+    always_ff @(posedge hit_clk) begin
+      record_hit_vector_q[k / 4][k % 4] <= {hit_dy8_q, 3'd0, hit_dx8_q, 3'd0};
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_record_block
+    logic block_clk;
+
+    ibc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (record_write[4 * p]),
+      .test_enable (scan_en),
+      .gclk        (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+      record_x_q[p] <= pv_block_x_q;
+      record_y_q[p] <= pv_block_y_q;
+      record_superblock_q[p] <= pv_superblock_q;
+      record_row_q[p] <= pv_row_q;
+      record_column_q[p] <= pv_column_q;
+      record_block16_q[p] <= pv_block_q[5:2];
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       if (record_write[k]) begin
@@ -660,6 +714,8 @@ module ibc_candgen #(
       end
     end
   end
+
+`endif
 
   // Form the vector of a hit
   // The list reads it no earlier than its ninth group, so the write may follow
@@ -939,6 +995,10 @@ module ibc_candgen #(
   assign search_pv_copy = pv_read_q[10:7];
   assign search_cg = pv_read_q[2] ? pv_cg : main_cg;
   assign search_rq = pv_read_q[2] ? pv_rq : main_rq;
+`ifdef IBC_LOW_POWER
+  // A read whose rows start inside a row quad reaches a third quad.
+  assign search_third_quad = pv_read_q[2] ? (pv_vector[17:16] != 2'd0) : (current_dy[1:0] != 2'd0);
+`endif
 
   // Pack kind, PV, lane, group, dy, block, superblock, last
   assign request_carry = pv_read_q[3]

@@ -127,6 +127,9 @@ module ibc_hash (
   logic                 pipeline_empty;
   logic                 table_ce;
   logic                 table_we;
+`ifdef IBC_LOW_POWER
+  logic                 table_clk;
+`endif
   logic [10:0]          table_addr;
   logic [38:0]          table_wdata;
   logic [38:0]          table_rdata;
@@ -367,8 +370,21 @@ module ibc_hash (
   assign table_addr = clear_write ? clear_count_q : crc_q[10:0];
   assign table_wdata = clear_write ? 39'b0 : {1'b1, crc_q[30:11], stage2_label_q};
 
+`ifdef IBC_LOW_POWER
+  // Clock the table only at its accesses
+  ibc_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_ce),
+    .test_enable (scan_en),
+    .gclk        (table_clk)
+  );
+
+  ibc_sram_2048x39 u_table (
+    .clk   (table_clk),
+`else
   ibc_sram_2048x39 u_table (
     .clk   (clk),
+`endif
     .ce    (table_ce),
     .we    (table_we),
     .addr  (table_addr),

@@ -5,6 +5,9 @@ module ibc_result #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+`ifdef IBC_LOW_POWER
+  input  logic                   scan_en,
+`endif
   input  logic                   in_valid,
   input  logic                   in_pv_read,
   input  logic                   in_pv,
@@ -359,6 +362,30 @@ module ibc_result #(
   // Snapshot a finished block
   // The last read of a block is that of its fourth 8x8 block, after which the
   // rotated trackers stand in block order again.
+`ifdef IBC_LOW_POWER
+  // Clock each slot only when a block is written into it
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic slot_clk;
+
+    ibc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rank_valid_q & rank_last_q & (slot_write_q == 1'(s))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_valid_q[s] <= next_valid;
+      slot_dx_q[s] <= next_dx;
+      slot_dy_q[s] <= next_dy;
+      slot_cost_q[s] <= next_cost;
+      slot_sad_q[s] <= next_sad;
+      slot_tag_q[s] <= rank_tag_q;
+      slot_superblock_q[s] <= rank_superblock_q;
+      slot_block16_q[s] <= rank_block16_q;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (rank_valid_q && rank_last_q) begin
       slot_valid_q[slot_write_q] <= next_valid;
@@ -371,6 +398,7 @@ module ibc_result #(
       slot_block16_q[slot_write_q] <= rank_block16_q;
     end
   end
+`endif
 
   // Widen the lanes to four for the PV pick, since the lane field can name four
   always_comb begin
@@ -404,11 +432,29 @@ module ibc_result #(
 
   assign pv_push = in_valid & in_pv_read;
 
+`ifdef IBC_LOW_POWER
+  // Clock each queue entry only when a message is pushed into it
+  for (genvar e = 0; e < PV_DEPTH; e++) begin : g_pv_entry
+    logic entry_clk;
+
+    ibc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pv_push & (pv_write_q == 3'(e))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      pv_queue_q[e] <= pv_message;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (pv_push) begin
       pv_queue_q[pv_write_q] <= pv_message;
     end
   end
+`endif
 
   // Form a best message
   // Line 5s + e reads entry e of slot s.

@@ -94,6 +94,9 @@ module ibc_search #(
   logic [3:0]                   search_pv_copy;
   logic [4:0]                   search_rq;
   logic [5:0]                   search_cg;
+`ifdef IBC_LOW_POWER
+  logic                         search_third_quad;
+`endif
   logic                         search_gnt;
   logic                         write_req;
   logic [4:0]                   write_rq;
@@ -258,6 +261,9 @@ module ibc_search #(
     .search_pv_copy  (search_pv_copy),
     .search_rq       (search_rq),
     .search_cg       (search_cg),
+`ifdef IBC_LOW_POWER
+    .search_third_quad (search_third_quad),
+`endif
     .search_gnt      (search_gnt),
     .write_req       (write_req),
     .write_rq        (write_rq),
@@ -337,6 +343,9 @@ module ibc_search #(
     .search_pv_copy      (search_pv_copy),
     .search_rq           (search_rq),
     .search_cg           (search_cg),
+`ifdef IBC_LOW_POWER
+    .search_third_quad   (search_third_quad),
+`endif
     .search_gnt          (search_gnt),
     .write_req           (write_req),
     .hash_req            (hash_req),
@@ -432,6 +441,9 @@ module ibc_search #(
   ) u_result (
     .clk           (clk),
     .rst_n         (core_rst_n),
+`ifdef IBC_LOW_POWER
+    .scan_en       (scan_en),
+`endif
     .in_valid      (result_valid),
     .in_pv_read    (result_pv_read),
     .in_pv         (result_pv),

@@ -52,6 +52,9 @@ module ibc_source_buffer (
   logic               sram_we_q;
   logic [7:0]         sram_addr_q;
   logic [255:0]       sram_rdata;
+`ifdef IBC_LOW_POWER
+  logic               sram_clk;
+`endif
   logic [1:0]         issued_word_q;
   logic [1:0]         sampled_word_q;
   logic [2:0]         issued_target_q;
@@ -190,8 +193,21 @@ module ibc_source_buffer (
     end
   end
 
+`ifdef IBC_LOW_POWER
+  // Clock the macro only at its accesses
+  ibc_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (sram_ce_q),
+    .test_enable (scan_en),
+    .gclk        (sram_clk)
+  );
+
+  ibc_sram_256x256 u_sram (
+    .clk   (sram_clk),
+`else
   ibc_sram_256x256 u_sram (
     .clk   (clk),
+`endif
     .ce    (sram_ce_q),
     .we    (sram_we_q),
     .addr  (sram_addr_q),

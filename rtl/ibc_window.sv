@@ -9,6 +9,9 @@ module ibc_window (
   input  logic [3:0]    search_pv_copy,
   input  logic [4:0]    search_rq,
   input  logic [5:0]    search_cg,
+`ifdef IBC_LOW_POWER
+  input  logic          search_third_quad,
+`endif
   output logic          search_gnt,
   input  logic          write_req,
   input  logic [4:0]    write_rq,
@@ -28,7 +31,9 @@ module ibc_window (
 
   logic                     pv_gnt;
   logic                     main_gnt;
+`ifndef IBC_LOW_POWER
   logic                     read_gnt;
+`endif
   logic [2:0]               write_bank;
   logic [7:0]               write_addr;
   logic [BANKS-1:0][7:0]    read_addr;
@@ -38,11 +43,20 @@ module ibc_window (
   logic [BANKS-1:0][7:0]    bank_addr_q;
   logic [BANKS-1:0][255:0]  bank_rdata;
 
+`ifdef IBC_LOW_POWER
+  logic [BANKS-1:0]         search_banks;
+  logic [BANKS-1:0]         bank_clk;
+  logic [BANKS-1:0]         bank_read_q;
+  logic [BANKS-1:0]         bank_read_clk;
+`else
   logic                     read_issued_q;
   logic                     read_sampled_q;
+`endif
   logic                     hash_issued_q;
   logic                     hash_sampled_q;
+`ifndef IBC_LOW_POWER
   logic                     read_clk;
+`endif
 
   // Grant in priority order
   // A PV read always comes with its request, so the writes and the hash reads
@@ -52,7 +66,9 @@ module ibc_window (
   assign hash_gnt = hash_req & ~search_pv & ~write_req;
   assign main_gnt = search_req & ~search_pv & ~write_req & ~hash_req;
   assign search_gnt = pv_gnt | main_gnt;
+`ifndef IBC_LOW_POWER
   assign read_gnt = search_gnt | hash_gnt;
+`endif
 
   // Place the write
   assign write_bank = {write_cg[0], write_rq[1:0]};
@@ -77,6 +93,32 @@ module ibc_window (
     end
   end
 
+`ifdef IBC_LOW_POWER
+  // Pick the banks of a search read
+  // A search read uses the row quads that hold its eight rows, two from its
+  // start quad or three when its rows start inside a quad, in both column
+  // groups. A hash read takes the whole tile.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [1:0] quad;
+      quad = 2'(b % 4) - search_rq[1:0];
+      search_banks[b] = (quad < 2'd2) | ((quad == 2'd2) & search_third_quad);
+    end
+  end
+
+  // Register the macro pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_ce_q <= '0;
+      bank_we_q <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_ce_q[b] <= (search_gnt & search_banks[b]) | hash_gnt | (write_gnt & (write_bank == 3'(b)));
+        bank_we_q[b] <= write_gnt & (write_bank == 3'(b));
+      end
+    end
+  end
+`else
   // Register the macro pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,6 +131,7 @@ module ibc_window (
       end
     end
   end
+`endif
 
   // Load an address at every edge
   // A bank without an access ignores its address, so no grant needs to reach
@@ -102,8 +145,21 @@ module ibc_window (
   // The writer holds its data register for the cycle after the grant,
   // so the banks take write data straight from it.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+`ifdef IBC_LOW_POWER
+    // Clock the bank only at its own accesses
+    ibc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_ce_q[b]),
+      .test_enable (scan_en),
+      .gclk        (bank_clk[b])
+    );
+
+    ibc_sram_256x256 u_bank (
+      .clk   (bank_clk[b]),
+`else
     ibc_sram_256x256 u_bank (
       .clk   (clk),
+`endif
       .ce    (bank_ce_q[b]),
       .we    (bank_we_q[b]),
       .addr  (bank_addr_q[b]),
@@ -113,6 +169,37 @@ module ibc_window (
   end
 
   // Track reads in flight
+`ifdef IBC_LOW_POWER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read_q <= '0;
+      hash_issued_q <= 1'b0;
+      hash_sampled_q <= 1'b0;
+      hash_data_valid <= 1'b0;
+    end else begin
+      bank_read_q <= bank_ce_q & ~bank_we_q;
+      hash_issued_q <= hash_gnt;
+      hash_sampled_q <= hash_issued_q;
+      hash_data_valid <= hash_sampled_q;
+    end
+  end
+
+  // Capture each bank only after its own read edge
+  // A bank that a read leaves out keeps its last word, so the alignment
+  // inputs of its rows stand still.
+  for (genvar b = 0; b < BANKS; b++) begin : g_read
+    ibc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_read_q[b]),
+      .test_enable (scan_en),
+      .gclk        (bank_read_clk[b])
+    );
+
+    always_ff @(posedge bank_read_clk[b]) begin
+      read_data[256 * b +: 256] <= bank_rdata[b];
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_issued_q <= 1'b0;
@@ -141,5 +228,6 @@ module ibc_window (
   always_ff @(posedge read_clk) begin
     read_data <= bank_rdata;
   end
+`endif
 
 endmodule
