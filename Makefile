@@ -366,6 +366,21 @@ vt-leakage:
 	python3 scripts/vt_leakage.py $(BUILD)/final/$(TOP).def --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	    | tee $(CHECKS_DIR)/vt_leakage.txt
 
+# Workload power of a sign-off run by unit and class, with the registers
+# that still load on every cycle of the root clock
+POWER_RUN ?= build/signoff_compact
+POWER_LIMITS ?= signoff/ibc_search_compact.limits.toml
+
+.PHONY: power-breakdown power-breakdown-case
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN) --limits $(POWER_LIMITS) --out $(POWER_RUN)/power_breakdown.txt
+
+# The case's sign-off total is 0.25 mW above its instance rows.
+power-breakdown-case:
+	@mkdir -p $(CASES_DIR)
+	@$(call expect_failure,python3 scripts/power_breakdown.py tests/cases/power_breakdown_bad --limits tests/cases/power_breakdown_bad/limits.toml,power_breakdown_bad,power_mw 3.086 mW differs from the sign-off)
+
 # Own checks of the ECO database: no banned cell, scan, clocks and Vt mix.
 # The ECO keeps the baseline's chains and floorplan.
 own-checks-eco: eco-check
