@@ -6,6 +6,9 @@
 CHECKS_DIR ?= build/checks
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 CLOCK_SKEW_LIMIT_PS ?=
+CLOCK_REPORT_MODE ?= func
+CLOCK_GATE_DISTANCE_UM ?=
+CLOCK_REPORT_LOG = $(CHECKS_DIR)/clock_report$(if $(filter-out func,$(CLOCK_REPORT_MODE)),_$(CLOCK_REPORT_MODE)).log
 
 .PHONY: scan-check reset-check reset-check-rtl reset-check-netlist clock-report
 
@@ -27,7 +30,8 @@ clock-report:
 	@mkdir -p $(CHECKS_DIR)
 	LAYOUT_RESULTS=$(LAYOUT_RESULTS) SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    LAYER_PARASITICS_FILE=$(abspath $(LAYOUT_RC)) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	    CLOCK_REPORT_MODE=$(CLOCK_REPORT_MODE) CLOCK_GATE_DISTANCE_UM=$(CLOCK_GATE_DISTANCE_UM) \
 	    $(PNR) -no_splash -exit -threads 4 scripts/clock_report.tcl 2>&1 \
-	    | tee $(CHECKS_DIR)/clock_report.log | grep --line-buffered '^clock_report:'
-	@tail -n 1 $(CHECKS_DIR)/clock_report.log | grep -qx 'clock_report: PASS' \
-	    || { echo "clock_report: did not end on PASS, see $(CHECKS_DIR)/clock_report.log"; exit 1; }
+	    | tee $(CLOCK_REPORT_LOG) | grep --line-buffered '^clock_report:'
+	@tail -n 1 $(CLOCK_REPORT_LOG) | grep -qx 'clock_report: PASS' \
+	    || { echo "clock_report: did not end on PASS, see $(CLOCK_REPORT_LOG)"; exit 1; }

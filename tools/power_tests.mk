@@ -1,0 +1,71 @@
+# Own tests of the low-power base
+
+# Include after tools/tools.mk. Every run and log stays in POWER_DIR.
+POWER_DIR := build/power_tests
+POWER_CASES_DIR := $(POWER_DIR)/cases
+POWER_DESIGN_FILE := designs/ibc_search_lp.json
+POWER_REVB_DESIGN_FILE := designs/ibc_search_revb.json
+POWER_ESTIMATE := tests/cases/power_edges_estimate.txt
+POWER_TIMEOUT_S ?= 600
+
+.PHONY: power-window power-edges power-tests-cases
+
+# Sources and defines of a design file
+power_field = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print($(2))')
+power_sources = $(call power_field,$(1)," ".join(d["files"] + d["bench"]["files"]))
+power_defines = $(call power_field,$(1)," ".join(f"+define+{name}={value}" for name, value in (d.get("defines") or {}).items()))
+
+# Window test on the RTL in folder $(1)
+POWER_WINDOW_RTL := ibc_clock_gate.sv ibc_sram_256x256.sv ibc_window.sv
+power_window_sim = timeout $(POWER_TIMEOUT_S) $(SIM) sim --seed 1 --top power_window_tb -y tb/models +libext+.sv \
+  $(call power_defines,$(POWER_DESIGN_FILE)) $(addprefix $(1)/,$(POWER_WINDOW_RTL)) tests/power_window_tb.sv
+
+# Edge probe beside the bench on design file $(1)
+power_edges_sim = timeout $(POWER_TIMEOUT_S) $(SIM) sim --seed 1 --top ibc_search_tb --top power_edges_probe -y tb/models +libext+.sv \
+  $(call power_defines,$(1)) $(call power_sources,$(1)) tests/power_edges_probe.sv \
+  +test=workload +period_ns=1.0 +edges_estimate=$(POWER_ESTIMATE)
+
+power-window:
+	@mkdir -p $(POWER_DIR)
+	@echo "power-window: window of $(POWER_DESIGN_FILE) by $(SIM)"
+	@status=0; $(call power_window_sim,rtl) 2>&1 | tee $(POWER_DIR)/window.log \
+	    | grep --line-buffered -E '^(power_window|POWER WINDOW)' || status=1; \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $(POWER_DIR)/window.log | grep -qx 'POWER WINDOW PASS'; then \
+	        tail -n 20 $(POWER_DIR)/window.log; echo "power-window: did not end on POWER WINDOW PASS, see $(POWER_DIR)/window.log"; exit 1; \
+	    fi
+
+power-edges:
+	@mkdir -p $(POWER_DIR)
+	@echo "power-edges: workload of $(POWER_DESIGN_FILE) by $(SIM), estimates in $(POWER_ESTIMATE)"
+	@status=0; $(call power_edges_sim,$(POWER_DESIGN_FILE)) 2>&1 | tee $(POWER_DIR)/edges.log \
+	    | grep --line-buffered -E '^(power_edges|POWER EDGES|BENCH|running case)' || status=1; \
+	    if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(POWER_DIR)/edges.log \
+	        || ! tail -n 1 $(POWER_DIR)/edges.log | grep -qx 'POWER EDGES PASS'; then \
+	        tail -n 20 $(POWER_DIR)/edges.log; echo "power-edges: did not end on BENCH PASS and POWER EDGES PASS, see $(POWER_DIR)/edges.log"; exit 1; \
+	    fi
+
+# Bad cases
+# $(1) is the run, $(2) the case, $(3) the line that a passing run ends on
+# and $(4) the message of the fault that the case stands for.
+power_expect_failure = log=$(POWER_CASES_DIR)/$(2).txt; \
+  if $(1) > $$log 2>&1 && tail -n 1 $$log | grep -qx '$(3)'; then \
+      tail -n 20 $$log; echo "power-tests-cases: $(2) passed"; exit 1; fi; \
+  grep -q '$(4)' $$log || { tail -n 20 $$log; echo "power-tests-cases: $(2) failed otherwise, see $$log"; exit 1; }; \
+  echo "power-tests-cases: $(2) failed as expected: $$(grep -m 1 '$(4)' $$log)"
+
+# Copy the RTL and apply the case's patch to the copy
+power_patched_rtl = rm -rf $(POWER_CASES_DIR)/$(1) && mkdir -p $(POWER_CASES_DIR)/$(1) && cp -r rtl $(POWER_CASES_DIR)/$(1)/ \
+  && patch -s -p1 -d $(POWER_CASES_DIR)/$(1) -i $(CURDIR)/tests/cases/$(1).patch \
+  || { echo "power-tests-cases: tests/cases/$(1).patch does not apply to rtl/"; exit 1; }
+
+# Revision B clocks every macro at every edge, so all ten estimates miss.
+# Its bench must still pass, or the case proves nothing.
+power-tests-cases:
+	@mkdir -p $(POWER_CASES_DIR)
+	@$(call power_expect_failure,$(call power_edges_sim,$(POWER_REVB_DESIGN_FILE)),power_edges_revb,POWER EDGES PASS,POWER EDGES FAIL: 10 errors)
+	@grep -qx 'BENCH PASS' $(POWER_CASES_DIR)/power_edges_revb.txt \
+	    || { echo "power-tests-cases: the bench of $(POWER_REVB_DESIGN_FILE) did not pass, see $(POWER_CASES_DIR)/power_edges_revb.txt"; exit 1; }
+	@$(call power_patched_rtl,power_window_no_third_quad)
+	@$(call power_expect_failure,$(call power_window_sim,$(POWER_CASES_DIR)/power_window_no_third_quad/rtl),power_window_no_third_quad,POWER WINDOW PASS,macro clock took)
+	@$(call power_patched_rtl,power_window_load_all)
+	@$(call power_expect_failure,$(call power_window_sim,$(POWER_CASES_DIR)/power_window_load_all/rtl),power_window_load_all,POWER WINDOW PASS,changed without a read of the bank)
