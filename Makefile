@@ -40,6 +40,7 @@ include flow/views.mk
 include eco/eco.mk
 include eco/meco.mk
 include tools/meco.mk
+include tools/power_tests.mk
 
 .PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-signoff ci-bench ci-bench-revb ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast ci-early-run signoff clean
 
