@@ -793,3 +793,141 @@ ECO has its own sign-off configuration (``signoff/ibc_search_eco.toml``)
 with the same limits. The baseline keeps about 30 ps of setup margin
 at the slow corner beyond the limit and a low local cell density, so
 that the replaced cells fit nearby.
+
+Power
+-----
+
+``ibc_search_lp`` is revision B with clock gates added, on the compact
+outline, at 1.0 GHz. It keeps the compact's die, pins, macro places,
+power grid and bump assumption. Its function at the ports is that of
+revision B. The changes are in the RTL under ``IBC_LOW_POWER``, so
+revisions A and B elaborate as released. The goals are 116.0 mW on the
+workload at the typical corner, 39.0 mW outside the macros and 30 ps of
+setup slack at the slow corner.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The compact of release 1.3 draws 128.4 mW on the workload at the
+typical corner. ``scripts/power_breakdown.py`` splits the sign-off's
+instance table by unit and by class (Run records, Power 01):
+
+=================== ====== ========= ====== ====== ===== ========= ====== ======= =====
+Unit                Macro  Macro     Macro  Macro  Clock Registers Combi- Leakage Total
+                    fixed  clock pin other  leak   tree            national
+=================== ====== ========= ====== ====== ===== ========= ====== ======= =====
+Window              48.00  21.52     1.22   1.03   0.00  4.19      0.06   0.01    76.03
+Source buffer       6.00   2.69      0.04   0.13   0.01  1.27      0.36   0.02    10.51
+Hash unit           4.00   2.69      0.00   0.13   0.00  0.84      0.38   0.02    8.05
+Clock tree (top)                                   8.49                   0.01    8.49
+Lanes                                              0.03  4.88      3.28   0.01    8.20
+Repair, hold, spare                                      0.20      5.41   0.02    5.62
+Alignment                                          0.00  2.35      2.48   0.01    4.85
+Scheduler                                          0.00  2.97      0.11   0.01    3.09
+Result unit                                              2.89      0.13   0.01    3.03
+Other units                                              0.53      0.01   0.00    0.54
+Total               58.00  26.90     1.26   1.29   8.53  20.13     12.22  0.10    128.42
+=================== ====== ========= ====== ====== ===== ========= ====== ======= =====
+
+The macros draw 87.4 mW. Of it 58.0 mW is the fixed estimate of the
+specification, and 26.9 mW is the clock pin energy of the SRAM views,
+1.345 pJ on every clock edge whether the macro is enabled or not, so
+2.69 mW for each macro at 1.0 GHz. No macro clock is gated, and every
+search read enables all eight window banks. The standard cells draw
+41.0 mW. Registers take half of it, and about 1.17 uW of that is the
+clock pin of each register at every edge, whatever it loads. 6,180
+registers sit on the ungated clock. Among them are groups that load
+once a block or less: the PV queue of the result unit (768), the
+scheduler's PV and hit vector records (768) and the result unit's two
+best-vector slots (718).
+
+Techniques
+~~~~~~~~~~
+
+* Bank enables by read. A search read uses the rows of its eight
+  references, which start at most 3 rows into the 16 by 16 tile (section
+  Memories). They lie in the tile's first two row quads when they start
+  on a quad boundary and in its first three otherwise, in both column
+  groups. So a search read enables four or six banks, chosen from the
+  start quad and a new flag of the scheduler (``search_third_quad``,
+  formed in cycle 1 beside ``search_rq`` from the low two bits of the
+  row offset). A hash read takes the whole tile, and a write its one
+  bank. The enables are registered in cycle 1 as before, so no stage is
+  added.
+* A clock gate in front of each macro. Each of the ten macros is clocked
+  only at an edge where its enable is high. The gates of the banks take
+  the registered bank enables, the source buffer's gate its registered
+  enable, and the hash table's gate the table enable.
+* Held read registers. Each bank's 256 bits of the read register load
+  only in the cycle after that bank's own read edge, so a bank that a
+  read leaves out keeps its word, and the alignment inputs of its rows
+  stand still.
+* Gates on register groups that load once a block. Each entry of the PV
+  queue, each of the two best-vector slots, and each of the scheduler's
+  eight PV and hit-vector records and two block records gets its own
+  gate, enabled by its old load condition.
+* Gates beside their sinks. Each macro's gate is placed beside the
+  macro's clock pin when the clock tree is built, where the ungated
+  macros had a buffer of their own, so the gated branch is one short
+  net.
+
+The workload run of the bench gives the edges that each macro takes
+(``tests/power_edges_probe.sv``): 646 per 1,000 cycles for banks 0, 2,
+4 and 6, 641 for banks 1, 3, 5 and 7, 31 for the source buffer and 37
+for the hash table. The estimated savings are:
+
+======================================== ========= ==============
+Change                                   Saving    Class
+======================================== ========= ==============
+Bank enables and bank clock gates        7.7 mW    macro clock pin
+Source buffer clock gate                 2.6 mW    macro clock pin
+Hash table clock gate                    2.6 mW    macro clock pin
+Gated record, queue and slot registers   2.6 mW    registers
+Held read registers                      1.3 mW    registers
+Alignment inputs that stand still        0.5 mW    combinational
+Gated read-register branches of the tree 0.3 mW    clock tree
+Total                                    17.6 mW
+======================================== ========= ==============
+
+The 12.9 mW on macro clock pins rests on the flat clock energy of the
+SRAM views and is an estimate. A compiled SRAM that is not enabled
+draws far less than one that is, so on silicon much of it would be
+saved without the gates. The 4.7 mW outside the macros is what the cell
+views characterize, and it takes the standard cells to about 36 mW,
+under the 39.0 mW goal. The total comes to about 111 mW. The macro
+places stay those of the compact, since none of the changes moves a
+macro's traffic.
+
+Hazards
+~~~~~~~
+
+* Enable timing of a macro gate. The gate holds its enable while the
+  clock is high, so the enable must settle before the rising edge at
+  the gate. The gate is clocked ahead of the registers for the macro's
+  hold (section Floorplan), which takes that much from the enable's
+  path. The bank enables come from registers beside the gates. Each
+  enable is timed in both modes with no exception.
+* Skew between a gated macro clock and its registers. The macro inputs
+  need 50 ps of hold, and the read registers take the macro outputs no
+  earlier than 196 ps after its clock. The gate takes the place of the
+  ungated macro's buffer, and its clock pin is hung on the register tree
+  at the level that leaves hold met at both ends, as before.
+* Scan shift. Every gate takes ``scan_en`` as its test enable, so all
+  gated clocks run in shift, and the macros take edges with whatever
+  enables the chains hold, as in the compact.
+* Reset. The bank and macro enables reset low, so no macro takes an
+  edge during reset. The gated register groups have no reset and are
+  written before they are read, as in revision B. A bank's read register
+  holds an unknown word until that bank's first read, and no read
+  selects rows of a bank that it did not read.
+* A write in the cycle after a read of the same bank, and a read in the
+  cycle after a write. The window grants one access per cycle, so a
+  bank never takes a read and a write at one edge. A read after a write
+  finds the new word. A write whose macro edge is the capture edge of an
+  earlier read of that bank is safe, because the read register samples
+  the macro output at that edge and the output changes no earlier than
+  196 ps later.
+* The unknown word after an idle edge. The bench's SRAM model returns an
+  unknown word after an edge without its enable. With gated clocks a
+  macro takes no such edge in function mode, and the read registers load
+  only after their bank's own read, never after a write or an idle edge.
