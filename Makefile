@@ -42,7 +42,7 @@ include eco/meco.mk
 include tools/meco.mk
 include tools/power_tests.mk
 
-.PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-signoff ci-bench ci-bench-revb ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast ci-early-run signoff clean
+.PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-power ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-lp ci-fast ci-early-run signoff clean
 
 lint: lint-rtl
 
@@ -60,7 +60,9 @@ early-synth: $(SYNTH_NETLIST)
 	    || { echo "early: sign-off of the synthesized netlist did not end PARTIAL"; exit 1; }
 
 # Continuous integration
-ci: ci-signoff ci-bench ci-bench-revb ci-check-cases ci-lookup-proof ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-fast
+# The 1.2 GHz grade (ci-fast) runs in the release run only: its RTL and
+# placement scripts are those of release 1.3.
+ci: ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-power ci-check-cases ci-lookup-proof ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-lp
 	@echo "ci: every step passed"
 
 ci-signoff:
@@ -83,6 +85,19 @@ ci-bench-revb: ci-signoff
 	    | tee build/signoff_ci_revb.log
 	@tail -n 1 build/signoff_ci_revb.log | grep -Eq '^SIGNOFF PARTIAL ' \
 	    || { echo "ci: sign-off of revision B's design and bench did not end PARTIAL"; exit 1; }
+
+# The low-power base's bench, on its own configuration
+ci-bench-lp: ci-signoff
+	@echo "ci: bench of the low-power base"
+	$(MAKE) $(LP_DERIVED)
+	signoff run $(LP_SIGNOFF_CONFIG) --only design,bench --out build/signoff_ci_lp 2>&1 \
+	    | tee build/signoff_ci_lp.log
+	@tail -n 1 build/signoff_ci_lp.log | grep -Eq '^SIGNOFF PARTIAL ' \
+	    || { echo "ci: sign-off of the low-power base's design and bench did not end PARTIAL"; exit 1; }
+
+ci-power:
+	@echo "ci: power logic tests and the power breakdown, with their bad cases"
+	$(MAKE) power-window power-edges power-tests-cases power-breakdown-case
 
 ci-check-cases:
 	@echo "ci: spare and port register checks on their bad cases"
@@ -123,6 +138,15 @@ ci-compact: ci-floorplan
 	$(MAKE) compact-synth compact-place
 	$(MAKE) compact-placed-check compact-$(FLOORPLAN_CHECK_TARGET)
 	$(MAKE) compact-ci-early-run
+
+# The low-power base through placement, with its own early sign-off and
+# the equivalence of its placed netlist
+ci-lp: ci-compact
+	@echo "ci: low-power base through global placement"
+	$(MAKE) lp-synth lp-place
+	$(MAKE) lp-placed-check lp-$(FLOORPLAN_CHECK_TARGET)
+	$(MAKE) lp-ci-early-run
+	$(MAKE) lp-equiv EQUIV_NETLIST=$(LP)/place/$(TOP).v EQUIV_CELLS_IGNORED="$(TAP_CELLS)"
 
 # The 1.2 GHz grade through placement, with its own early sign-off
 ci-fast: ci-compact
@@ -205,6 +229,33 @@ own-checks-fast: $(FAST_DERIVED)
 	$(MAKE) eco-check ECO_DIR=$(FAST) ECO_CHECK_NETLIST=$(FAST)/pnr/results/asap7/$(TOP)/base/6_final.v
 	$(MAKE) own-checks vt-leakage $(FAST_VARS)
 	$(MAKE) spare-check port-register-check $(FAST_VARS)
+
+# Low-power base of the 1.0 GHz product on the compact outline
+# Revision B with gated macro clocks, bank enables by read and gated
+# register groups, laid out from its own netlist.
+LP := build/ibc_search_lp
+LP_DESIGN_FILE := designs/ibc_search_lp.json
+LP_SIGNOFF_CONFIG := signoff/ibc_search_lp.toml
+LP_DERIVED := $(call level_derived,$(LP))
+LP_VARS = $(call level_vars,$(LP),$(LP_SIGNOFF_CONFIG),flow/compact.mk flow/lp.mk,doc/ibc_search_lp_layout.png,1000) \
+  DESIGN_FILE=$(LP_DESIGN_FILE)
+$(eval $(call level_rules,$(LP)))
+# Each macro's clock gate must stand within this distance of its clock pin
+LP_GATE_DISTANCE_UM := 10
+
+.PHONY: lp own-checks-lp
+
+lp-%: $(LP_DERIVED)
+	$(MAKE) $* $(LP_VARS)
+
+lp: lp-synth lp-final
+
+# The clock report runs in both modes, with the gates beside their macros.
+own-checks-lp: $(LP_DERIVED)
+	$(MAKE) eco-check ECO_DIR=$(LP) ECO_CHECK_NETLIST=$(LP)/pnr/results/asap7/$(TOP)/base/6_final.v
+	$(MAKE) own-checks $(LP_VARS) CLOCK_GATE_DISTANCE_UM=$(LP_GATE_DISTANCE_UM)
+	$(MAKE) clock-report $(LP_VARS) CLOCK_REPORT_MODE=shift CLOCK_GATE_DISTANCE_UM=$(LP_GATE_DISTANCE_UM)
+	$(MAKE) spare-check port-register-check $(LP_VARS)
 
 # Revision B by a metal-only change of each product base
 # Each synthesizes revision B with its base's settings, and patches the
@@ -317,12 +368,14 @@ check-cases: meco-check-cases
 # runs every check and the own checks on each, and builds the hand-off
 # views.
 ECO_SIGNOFF_CONFIG := signoff/ibc_search_eco.toml
-# --release for the release run
+# --release for the release run. The low-power base takes the same flags
+# unless a goal of it stands pending, when it runs without --release.
 SIGNOFF_FLAGS ?=
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_LAYOUT_RESULTS = $(ECO_RESULTS)
 
 signoff:
-	rm -rf $(BUILD) build/ibc_search_eco $(COMPACT) $(FAST) $(COMPACT_MECO) $(FAST_MECO) \
+	rm -rf $(BUILD) build/ibc_search_eco $(COMPACT) $(FAST) $(COMPACT_MECO) $(FAST_MECO) $(LP) \
 	    build/views build/checks build/checks_eco
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
@@ -344,14 +397,18 @@ signoff:
 	$(MAKE) fast-meco || status=1; \
 	signoff run $(FAST_MECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_fast_meco.log || status=1; \
 	$(MAKE) own-checks-fast-meco || status=1; \
-	$(MAKE) check-cases || status=1; \
-	$(MAKE) views views-eco views-compact views-fast views-compact-meco views-fast-meco || status=1; \
+	$(MAKE) lp || status=1; \
+	signoff run $(LP_SIGNOFF_CONFIG) $(LP_SIGNOFF_FLAGS) 2>&1 | tee build/signoff_lp.log || status=1; \
+	$(MAKE) own-checks-lp || status=1; \
+	$(MAKE) check-cases power-tests-cases power-breakdown-case || status=1; \
+	$(MAKE) views views-eco views-compact views-fast views-compact-meco views-fast-meco views-lp || status=1; \
 	echo "signoff: ibc_search $$(tail -n 1 build/signoff.log)"; \
 	echo "signoff: ibc_search_eco $$(tail -n 1 build/signoff_eco.log)"; \
 	echo "signoff: ibc_search_compact $$(tail -n 1 build/signoff_compact.log)"; \
 	echo "signoff: ibc_search_fast $$(tail -n 1 build/signoff_fast.log)"; \
 	echo "signoff: ibc_search_compact_meco $$(tail -n 1 build/signoff_compact_meco.log)"; \
 	echo "signoff: ibc_search_fast_meco $$(tail -n 1 build/signoff_fast_meco.log)"; \
+	echo "signoff: ibc_search_lp $$(tail -n 1 build/signoff_lp.log)"; \
 	exit $$status
 
 # Own checks of what sign-off does not measure

@@ -8,6 +8,7 @@ if {![info exists ::macro_clock_pins]} {
   # the ten macros a tree of their own, clocked well before the registers,
   # and hold repair would then pad every macro input.
   set ::macro_clock_pins {}
+  set gated 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
       continue
@@ -17,10 +18,24 @@ if {![info exists ::macro_clock_pins]} {
     if {$net eq "NULL"} {
       error "cts: [$inst getName] has no clock"
     }
+
+    # A macro behind a clock gate of its own keeps the gate, and the gate's
+    # clock pin is taken off the tree in its place.
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate ne "" && [llength [$net getITerms]] == 2} {
+      set iterm [$gate findITerm CLK]
+      set net [$iterm getNet]
+      incr gated
+    }
     lappend ::macro_clock_pins $iterm [$net getName]
     $iterm disconnect
   }
-  puts "cts: [expr {[llength $::macro_clock_pins] / 2}] macro clock pins taken off the tree"
+  puts "cts: [expr {[llength $::macro_clock_pins] / 2}] macro clock pins taken off the tree, $gated of them at the macro's own clock gate"
 
   # Keep the port buffers where a level asks for it. Setup repair takes out
   # buffers that it finds in its way, and at 833 ps it took out the input
@@ -234,7 +249,16 @@ foreach {iterm net_name} $::macro_clock_pins {
     }
   }
   set macro [$iterm getInst]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  set gate ""
+  if {[[$macro getMaster] getType] ne "BLOCK"} {
+    set gate $macro
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        set macro [$sink getInst]
+      }
+    }
+  }
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
   set nearest ""
   foreach driver $leaf_drivers {
     lassign [$driver getLocation] x y
@@ -287,14 +311,22 @@ foreach {iterm net_name} $::macro_clock_pins {
   if {$x eq ""} {
     error "cts: no row beside the clock pin of [$macro getName]"
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$macro_number"]
-  set net [odb::dbNet_create $block "clknet_macro_$macro_number"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  # A gated macro's own gate takes the place of the buffer
+  if {$gate ne ""} {
+    set buffer $gate
+    set feed_pin $iterm
+    set x [expr {$east ? $x : $x + $width - [[$gate getMaster] getWidth]}]
+  } else {
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$macro_number"]
+    set net [odb::dbNet_create $block "clknet_macro_$macro_number"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set feed_pin [$buffer findITerm A]
+    incr macro_number
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  incr macro_number
 
   # Note the macro's hold ends: its inputs and the registers its outputs feed
   set inputs {}
@@ -314,15 +346,14 @@ foreach {iterm net_name} $::macro_clock_pins {
       }
     }
   }
-  lappend macro_feeds [list $macro $buffer $feeds $inputs $outputs]
+  lappend macro_feeds [list $macro $feed_pin $feeds $inputs $outputs]
 }
 
 # Try the feeds of each macro from the leaf upwards, and keep the first
 # that leaves hold met at both ends, else the one that comes nearest
 proc pick_macro_feeds {macro_feeds} {
   foreach entry $macro_feeds {
-    lassign $entry macro buffer feeds inputs outputs
-    set pin [$buffer findITerm A]
+    lassign $entry macro pin feeds inputs outputs
     set best ""
     foreach feed $feeds {
       $pin disconnect

@@ -19,6 +19,9 @@ VIEWS_COMPACT_MECO_RULES ?= build/ibc_search_compact_meco/rcx_patterns.rules
 VIEWS_FAST_MECO_SOURCE ?= build/ibc_search_fast_meco/pnr/results/asap7/ibc_search/meco
 VIEWS_FAST_MECO_DIR ?= build/views/ibc_search_fast_meco
 VIEWS_FAST_MECO_RULES ?= build/ibc_search_fast_meco/rcx_patterns.rules
+VIEWS_LP_SOURCE ?= build/ibc_search_lp/pnr/results/asap7/ibc_search/base
+VIEWS_LP_DIR ?= build/views/ibc_search_lp
+VIEWS_LP_RULES ?= build/ibc_search_lp/rcx_patterns.rules
 VIEWS_KIT_LIST ?= build/views/kit.txt
 VIEWS_CONFIG ?= $(CURDIR)/flow/config.mk
 VIEWS_SDC ?= flow/ibc_search.sdc
@@ -40,7 +43,7 @@ views_layout = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb $(VIEWS_TOP)
   $(VIEWS_TOP).def)) $(1)/6_final.odb)
 views_gds = $(firstword $(wildcard $(addprefix $(1)/,6_final.gds $(VIEWS_TOP).gds)) $(1)/6_final.gds)
 
-.PHONY: views views-eco views-compact views-fast views-compact-meco views-fast-meco views-check floorplan-picture
+.PHONY: views views-eco views-compact views-fast views-compact-meco views-fast-meco views-lp views-check floorplan-picture
 
 views: $(call views_files,$(VIEWS_DIR))
 	tclsh flow/views_check.tcl $(VIEWS_DIR)
@@ -60,6 +63,9 @@ views-compact-meco: $(call views_files,$(VIEWS_COMPACT_MECO_DIR)) $(VIEWS_COMPAC
 views-fast-meco: $(call views_files,$(VIEWS_FAST_MECO_DIR)) $(VIEWS_FAST_MECO_DIR)/$(VIEWS_TOP)_spares.csv
 	VIEWS_CORE_PERIOD_PS=$(FAST_PERIOD_PS) tclsh flow/views_check.tcl $(VIEWS_FAST_MECO_DIR)
 
+views-lp: $(call views_files,$(VIEWS_LP_DIR)) $(VIEWS_LP_DIR)/$(VIEWS_TOP)_spares.csv
+	tclsh flow/views_check.tcl $(VIEWS_LP_DIR)
+
 # Spare map of a database that carries spare cells. After a metal-only
 # change the map still lists the spares that the patch took, since they
 # keep their names.
@@ -77,6 +83,10 @@ $(VIEWS_COMPACT_DIR)/$(VIEWS_TOP)_spares.csv: build/ibc_search_compact/final/$(V
 	python3 scripts/spare_map.py $< $@
 
 $(VIEWS_FAST_DIR)/$(VIEWS_TOP)_spares.csv: build/ibc_search_fast/final/$(VIEWS_TOP).def scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $< $@
+
+$(VIEWS_LP_DIR)/$(VIEWS_TOP)_spares.csv: build/ibc_search_lp/final/$(VIEWS_TOP).def scripts/spare_map.py
 	@mkdir -p $(@D)
 	python3 scripts/spare_map.py $< $@
 
@@ -195,6 +205,9 @@ $(eval $(call views_rules,$(VIEWS_FAST_SOURCE),$(VIEWS_FAST_DIR),$(VIEWS_FAST_RU
 # The revision B levels are views of their patched databases.
 $(eval $(call views_rules,$(VIEWS_COMPACT_MECO_SOURCE),$(VIEWS_COMPACT_MECO_DIR),$(VIEWS_COMPACT_MECO_RULES)))
 $(eval $(call views_rules,$(VIEWS_FAST_MECO_SOURCE),$(VIEWS_FAST_MECO_DIR),$(VIEWS_FAST_MECO_RULES),$(FAST_PERIOD_PS)))
+
+# The low-power base keeps the compact's outline and extraction rules.
+$(eval $(call views_rules,$(VIEWS_LP_SOURCE),$(VIEWS_LP_DIR),$(VIEWS_LP_RULES)))
 
 # Floorplan picture
 # The picture is drawn by OpenROAD's GUI, which can't read the router's

@@ -52,10 +52,16 @@ if {[file exists $spef]} {
     set parasitics "estimated from placement"
 }
 
-# Read the functional constraints as after the tree
-set ::env(IBC_MODE) func
+# Read the constraints of the mode asked for, as after the tree
+set mode [expr {[info exists ::env(CLOCK_REPORT_MODE)] && $::env(CLOCK_REPORT_MODE) ne "" ? $::env(CLOCK_REPORT_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    puts "clock_report: unknown mode $mode"
+    puts "clock_report: FAIL"
+    exit 1
+}
+set ::env(IBC_MODE) $mode
 set ::clock_tree_built 1
-puts "clock_report: reading $sdc in mode func"
+puts "clock_report: reading $sdc in mode $mode"
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -100,6 +106,29 @@ proc clock_sinks {clock} {
         }
     }
     return [list $registers $macros]
+}
+
+# Clock gate that drives a macro's clock pin alone, and how far it stands
+# from the pin
+proc macro_gate {pin} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        return ""
+    }
+    foreach driver [$net getITerms] {
+        set gate [$driver getInst]
+        if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+            lassign [$iterm getAvgXY] - pin_x pin_y
+            set box [$gate getBBox]
+            set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+            dict set ::gate_distance [$gate getName] $distance
+            return [get_cells [$gate getName]]
+        }
+    }
+    return ""
 }
 
 # Registers at the far end of timed port paths
@@ -200,6 +229,18 @@ foreach clock {clk ring_clk} {
             puts [format "clock_report: %s %s, macro clock pins min %.1f, mean %.1f, max %.1f ps" \
                 $corner $clock $macro_least $macro_mean $macro_most]
         }
+
+        # Time each macro behind a clock gate of its own, from the gate's clock pin
+        foreach pin $macro_pins {
+            set gate [macro_gate $pin]
+            if {$gate eq ""} {
+                continue
+            }
+            set gate_pin [get_pins [get_full_name $gate]/CLK]
+            puts [format "clock_report: %s %s, %s behind gate %s, gate clock pin %.1f ps, macro clock pin %.1f ps, %.1f ps from the mean of all registers" \
+                $corner $clock [get_full_name [$pin instance]] [get_full_name $gate] \
+                [arrival $gate_pin $clock $corner] [arrival $pin $clock $corner] [expr {[arrival $pin $clock $corner] - $mean}]]
+        }
         if {!$port_count} {
             continue
         }
@@ -229,6 +270,19 @@ foreach clock {clk ring_clk} {
                 $corner $clock [get_full_name $worst_pin] $worst $limit]
         }
     }
+}
+
+# Each macro's own clock gate must stand beside its clock pin
+set gate_bound [expr {[info exists ::env(CLOCK_GATE_DISTANCE_UM)] && $::env(CLOCK_GATE_DISTANCE_UM) ne "" ? $::env(CLOCK_GATE_DISTANCE_UM) : ""}]
+if {[info exists ::gate_distance]} {
+    dict for {gate distance} $::gate_distance {
+        puts [format "clock_report: gate %s stands %.1f um from its macro's clock pin" $gate $distance]
+        if {$gate_bound ne "" && $distance > $gate_bound} {
+            fail [format "gate %s stands %.1f um from its macro's clock pin, over %.1f um" $gate $distance $gate_bound]
+        }
+    }
+} elseif {$gate_bound ne ""} {
+    fail "no macro behind a clock gate of its own, though a gate distance bound is set"
 }
 
 if {$failures} {
