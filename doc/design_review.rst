@@ -296,3 +296,132 @@ and pitch of the west pins, the read bus against the routing tracks, the
 port budgets, the SLVT share and the single-stage timing, while the
 static IR drop could be judged only once the integration notes state the
 bump pitch.
+
+Power section
+-------------
+
+The Power section of the Plan (the base ``ibc_search_lp``) is an
+architecture change, so it had a review of its own. Findings P1 to P5
+were made on the job before its limits were locked, and P6 to P11 by a
+reviewer who had no part in the section and read the requirements and
+the whole plan with it. Severity is high where a result could be wrong
+or a goal missed, medium where a target was at risk or a hazard needed
+a rule, and low for a wording fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The compact draws 128.4 mW, so 116.0 mW needs 12.4 mW, and gating
+       idle macro clocks saves 10.8 to 12.0 mW on the SRAM views' flat
+       clock energy alone. The power goal would be decided by
+       uncharacterized SRAM energy.
+     - A second goal on the power outside the macros, at most 39.0 mW.
+       The macro clock pin part of every saving is recorded apart and
+       called an estimate. A search read needs four banks when its
+       rows start on a row quad boundary and six otherwise.
+     - Run records Power 01 and Power 02, and the sign-off goals of
+       ``ibc_search_lp``.
+   * - P2
+     - medium
+     - With a goal pending, a release run fails, so release 1.4 could
+       not be one run of seven levels.
+     - On a miss after three recorded attempts the six released levels
+       run with ``--release`` and ``ibc_search_lp`` without it
+       (``LP_SIGNOFF_FLAGS``), and the README marks it not signed off.
+     - Release 1.4 run record.
+   * - P3
+     - medium
+     - A bank read meeting a write on one edge can't be driven, since the
+       window grants a write only without a read. Of 256 enable patterns
+       only the four-bank and six-bank search reads, the all-bank hash
+       read and the eight single-bank writes occur.
+     - Reads and writes stay exclusive in each cycle. The tests read a
+       bank in the cycle after its write, to the same word and another,
+       and write while a read of that bank is in flight, over every
+       pattern that occurs.
+     - ``make power-window``, which fails on both of its bad cases.
+   * - P4
+     - medium
+     - CI took 17 min 5 s against an aim of 20 minutes, and a fourth
+       flow through placement with early sign-off and equivalence would
+       pass it.
+     - The 1.2 GHz grade's placement, whose RTL and scripts are those of
+       release 1.3, moves to the release run.
+     - Clean-clone CI time in the README.
+   * - P5
+     - medium
+     - A reviewer of the power section alone would lack the bank map and
+       the stage table, and could not check the enable timing or the
+       bank count.
+     - The reviewer gets the requirements and the whole plan.
+     - Findings P6 to P11.
+   * - P6
+     - medium
+     - With gated clocks a bank that a read should have enabled but did
+       not keeps a real word instead of returning an unknown one. A
+       decode that drops the third row quad (rows starting at dy = 5)
+       leaves banks 3 and 7 stale, and the lanes score a plausible but
+       wrong SAD that flat content would not show.
+     - The window test keeps its own copy of the banks and checks every
+       word of the enabled banks and every held bank at every read.
+     - ``make power-window`` (all 16 search read patterns, random start
+       quads and groups across the wraps) and its bad case without the
+       third quad, which fails.
+   * - P7
+     - medium
+     - Without the 12.9 mW of macro clock pin energy the block would
+       draw 123.7 mW, so the 116.0 mW goal rests on that estimate, and
+       the plan's total was not marked as one.
+     - The total is called an estimate, and the records give it with and
+       without the macro clock pin part.
+     - Run record Power 02.
+   * - P8
+     - medium
+     - The plan cited a lead of the gated macro clock over the registers
+       without stating it, and the read registers' margin counts from
+       the macro's clock.
+     - The Plan states the window for the macro's clock (50 ps of hold
+       at its inputs, 196 ps before its outputs change) and how the gate
+       is hung on the tree. The clock report prints each gate's and
+       macro pin's arrival against the registers.
+     - ``make own-checks-lp`` (clock report at both corners in both
+       modes), and the sign-off's setup and hold.
+   * - P9
+     - medium
+     - The hash table's gate enable was not named. A gate that followed
+       the hash setting would skip the table clear of a tile with
+       hashing off, and the next tile would hit stale entries.
+     - Every gate takes the signal that drives its macro's chip enable.
+       The table's enable includes its clear writes.
+     - ``make power-edges``: the hash table's 3,008 edges on the
+       workload include the 2,048 clear writes of the tile.
+   * - P10
+     - low
+     - "No macro takes an edge during reset" is one edge off, since the
+       enables reset at the first edge of the synchronized reset.
+     - The Plan says so.
+     - ``make power-window`` fails if a macro takes an edge while reset
+       is held after that edge.
+   * - P11
+     - low
+     - The section spoke of a search read's "eight references", and the
+       specification's level table did not list ``ibc_search_lp``.
+     - Both corrected.
+     - Plan, section Power, and Specification, section Revisions.
+
+The reviewer found these parts of the section sound: the choice of four
+or six banks, at every start quad and across the row quad and column
+group wraps, with no row taken from a held bank; the stage timing, with
+no stage added; a read after a write and a write after a read of one
+bank; the power arithmetic and both goals on the stated figures; the
+edge counts against the bank scheme; scan shift with every gate open;
+the gated register groups, which are written before they are read as
+in revision B; and throughput and the 12-cycle latency.

@@ -844,7 +844,7 @@ best-vector slots (718).
 Techniques
 ~~~~~~~~~~
 
-* Bank enables by read. A search read uses the rows of its eight
+* Bank enables by read. A search read uses the eight rows of its
   references, which start at most 3 rows into the 16 by 16 tile (section
   Memories). They lie in the tile's first two row quads when they start
   on a quad boundary and in its first three otherwise, in both column
@@ -894,7 +894,10 @@ SRAM views and is an estimate. A compiled SRAM that is not enabled
 draws far less than one that is, so on silicon much of it would be
 saved without the gates. The 4.7 mW outside the macros is what the cell
 views characterize, and it takes the standard cells to about 36 mW,
-under the 39.0 mW goal. The total comes to about 111 mW. The macro
+under the 39.0 mW goal. The total comes to an estimated 111 mW. Without
+the macro clock pin part the saving is 4.7 mW, so the 116.0 mW goal is
+met only through that estimate, and every record gives the total with
+and without it. The macro
 places stay those of the compact, since none of the changes moves a
 macro's traffic.
 
@@ -903,20 +906,29 @@ Hazards
 
 * Enable timing of a macro gate. The gate holds its enable while the
   clock is high, so the enable must settle before the rising edge at
-  the gate. The gate is clocked ahead of the registers for the macro's
-  hold (section Floorplan), which takes that much from the enable's
-  path. The bank enables come from registers beside the gates. Each
-  enable is timed in both modes with no exception.
+  the gate. Every gate takes the signal that drives its macro's chip
+  enable: the registered bank enables and source buffer enable, and the
+  hash table's enable, which is formed from registers of the table's
+  pipeline and its clear. A gate that is clocked earlier than the
+  registers takes that lead from its enable's path. Each enable is
+  timed in both modes with no exception.
 * Skew between a gated macro clock and its registers. The macro inputs
-  need 50 ps of hold, and the read registers take the macro outputs no
-  earlier than 196 ps after its clock. The gate takes the place of the
-  ungated macro's buffer, and its clock pin is hung on the register tree
-  at the level that leaves hold met at both ends, as before.
+  need 50 ps of hold after the macro's clock, and the macro outputs
+  change no earlier than 196 ps after it, which the read registers must
+  not reach before their own clock's hold. The window of the macro's
+  clock against the registers is therefore wide, but a macro clocked
+  late against the registers that drive it needs delay on its inputs.
+  The gate takes the place of the ungated macro's buffer, beside the
+  clock pin, and its clock pin is hung on the register tree at the level
+  that leaves hold best at both ends, as for the buffer. Hold repair
+  pads what remains. The clock report gives each gate's and macro pin's
+  arrival against the mean of the registers at each corner and mode.
 * Scan shift. Every gate takes ``scan_en`` as its test enable, so all
   gated clocks run in shift, and the macros take edges with whatever
   enables the chains hold, as in the compact.
-* Reset. The bank and macro enables reset low, so no macro takes an
-  edge during reset. The gated register groups have no reset and are
+* Reset. The bank and macro enables reset low at the first edge of
+  the synchronized reset, so no macro takes an edge after it while
+  reset is held. The gated register groups have no reset and are
   written before they are read, as in revision B. A bank's read register
   holds an unknown word until that bank's first read, and no read
   selects rows of a bank that it did not read.

@@ -263,11 +263,15 @@ Level                       Revision How it is built
 ``ibc_search_fast``         A        from the RTL, with spare cells
 ``ibc_search_compact_meco`` B        metal-only change of the compact
 ``ibc_search_fast_meco``    B        metal-only change of the fast grade
+``ibc_search_lp``           B        from the RTL with the power options,
+                                     with spare cells
 =========================== ======== ===================================
 
 The RTL holds both revisions. It elaborates revision A unless the macro
 ``IBC_REVISION_B`` is defined, which the design file of the revision B
-levels does. The reference model follows the same macro.
+levels does. The reference model follows the same macro. The power
+options of ``ibc_search_lp`` (macro ``IBC_LOW_POWER``) change no result
+at the ports.
 
 Resets
 ------
