@@ -240,8 +240,10 @@ LP_DERIVED := $(call level_derived,$(LP))
 LP_VARS = $(call level_vars,$(LP),$(LP_SIGNOFF_CONFIG),flow/compact.mk flow/lp.mk,doc/ibc_search_lp_layout.png,1000) \
   DESIGN_FILE=$(LP_DESIGN_FILE)
 $(eval $(call level_rules,$(LP)))
-# Each macro's clock gate must stand within this distance of its clock pin
-LP_GATE_DISTANCE_UM := 10
+# Each macro's clock gate must stand within this distance of its clock pin.
+# The hash table's pin is in line with the north row, so the nearest row
+# beside it starts past the 4 um halo and 4.7 um below the pin.
+LP_GATE_DISTANCE_UM := 12
 
 .PHONY: lp own-checks-lp
 

@@ -308,14 +308,36 @@ foreach {iterm net_name} $::macro_clock_pins {
       set x [expr {[$row_box xMax] - $width}]
     }
   }
+  # A gated macro's own gate takes the place of the buffer, at the row end
+  # nearest the pin. The row at the pin's height can be cut off by the
+  # next macro, as beside the hash table's pin, which is in line with
+  # the north row.
+  if {$gate ne ""} {
+    set width [[$gate getMaster] getWidth]
+    set x ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {$east && [$row_box xMin] >= [$box xMax]} {
+        set row_x [$row_box xMin]
+      } elseif {!$east && [$row_box xMax] <= [$box xMin]} {
+        set row_x [expr {[$row_box xMax] - $width}]
+      } else {
+        continue
+      }
+      set distance [expr {abs($row_x + $width / 2 - $pin_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+      if {$x eq "" || $distance < $best_distance} {
+        set x $row_x
+        set y [$row_box yMin]
+        set best_distance $distance
+      }
+    }
+  }
   if {$x eq ""} {
     error "cts: no row beside the clock pin of [$macro getName]"
   }
-  # A gated macro's own gate takes the place of the buffer
   if {$gate ne ""} {
     set buffer $gate
     set feed_pin $iterm
-    set x [expr {$east ? $x : $x + $width - [[$gate getMaster] getWidth]}]
   } else {
     set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$macro_number"]
     set net [odb::dbNet_create $block "clknet_macro_$macro_number"]
