@@ -60,9 +60,10 @@ early-synth: $(SYNTH_NETLIST)
 	    || { echo "early: sign-off of the synthesized netlist did not end PARTIAL"; exit 1; }
 
 # Continuous integration
-# The 1.2 GHz grade (ci-fast) runs in the release run only: its RTL and
-# placement scripts are those of release 1.3.
-ci: ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-power ci-check-cases ci-lookup-proof ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-lp
+# The compact outline and the 1.2 GHz grade through placement (ci-compact,
+# ci-fast) run in the release run only, since their RTL and placement
+# scripts are those of release 1.3.
+ci: ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-power ci-check-cases ci-lookup-proof ci-synth ci-place ci-equiv ci-early ci-floorplan ci-lp
 	@echo "ci: every step passed"
 
 ci-signoff:
@@ -141,7 +142,7 @@ ci-compact: ci-floorplan
 
 # The low-power base through placement, with its own early sign-off and
 # the equivalence of its placed netlist
-ci-lp: ci-compact
+ci-lp: ci-floorplan
 	@echo "ci: low-power base through global placement"
 	$(MAKE) lp-synth lp-place
 	$(MAKE) lp-placed-check lp-$(FLOORPLAN_CHECK_TARGET)

@@ -313,6 +313,13 @@ foreach {iterm net_name} $::macro_clock_pins {
   # next macro, as beside the hash table's pin, which is in line with
   # the north row.
   if {$gate ne ""} {
+    if {[info exists ::env(IBC_MACRO_GATE_CELL)] && $::env(IBC_MACRO_GATE_CELL) ne ""} {
+      set master [[ord::get_db] findMaster $::env(IBC_MACRO_GATE_CELL)]
+      if {$master eq "NULL"} {
+        error "cts: no cell $::env(IBC_MACRO_GATE_CELL) for the macro gates"
+      }
+      $gate swapMaster $master
+    }
     set width [[$gate getMaster] getWidth]
     set x ""
     foreach row [$block getRows] {

@@ -7,3 +7,15 @@
 LP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 IBC_LEVEL_DIR := $(abspath $(LP_FLOW_DIR)/..)/build/ibc_search_lp
 include $(LP_FLOW_DIR)/compact.mk
+
+# Clock tree
+# No port register is pulled up the tree onto a net whose edge is slower
+# than 50 ps at the slow corner, as in the grade. In the first layout 115
+# result registers pulled onto a few upper nets got edges of up to 155 ps
+# at the typical corner, where sign-off allows 60.
+export IBC_PULL_MAX_SLEW = 50
+# A macro's gate drives the macro's clock pin (25 fF), so it takes the
+# two-drive cell. In the first layout the hash table's gate, an ICGx1
+# whose net climbs to M7 to reach the pin, gave a 333 ps edge at the
+# slow corner, over the library's 320 ps.
+export IBC_MACRO_GATE_CELL = ICGx2_ASAP7_75t_L
