@@ -253,6 +253,12 @@ lp-%: $(LP_DERIVED)
 
 lp: lp-synth lp-final
 
+# The low-power base takes the compact's pin places from this generated
+# file, which the compact's final DEF renews.
+.PHONY: pin-places
+pin-places:
+	python3 scripts/pin_places.py $(COMPACT)/final/$(TOP).def --out flow/compact_pins.tcl
+
 # The clock report runs in both modes, with the gates beside their macros.
 own-checks-lp: $(LP_DERIVED)
 	$(MAKE) eco-check ECO_DIR=$(LP) ECO_CHECK_NETLIST=$(LP)/pnr/results/asap7/$(TOP)/base/6_final.v
@@ -364,6 +370,7 @@ check-cases: meco-check-cases
 	@$(call expect_failure,python3 scripts/check_spares.py tests/cases/components_unparsed.def --types $(SPARE_TYPES) $(SPARE_LIMITS),spares_unparsed,not understood)
 	@$(call expect_failure,python3 scripts/check_port_registers.py tests/cases/port_registers_far.def $(PORT_REGISTER_LIMITS),port_registers_far,res_data.0.: u_result.res_q.0. stands)
 	@$(call expect_failure,python3 scripts/check_port_registers.py tests/cases/components_unparsed.def $(PORT_REGISTER_LIMITS),port_registers_unparsed,not understood)
+	@$(call expect_failure,python3 scripts/pin_places.py tests/cases/components_unparsed.def --out $(CASES_DIR)/pin_places.tcl,pin_places_none,no PINS section)
 
 # Sign-off
 # Rebuilds every level from clean build folders (baseline, ECO, compact

@@ -49,7 +49,8 @@ endef
 $(LAYOUT_KEYS)/synth.key: $(LAYOUT_NETLIST)
 $(eval $(call stage_key,synth,,Floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_RC) $(LAYOUT_EXTRA_INPUTS)))
 $(eval $(call stage_key,floorplan,synth,Placement,flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/fastroute.tcl))
-$(eval $(call stage_key,place,floorplan,Clock tree,flow/scan_stitch.tcl))
+$(eval $(call stage_key,place,floorplan,Clock tree,flow/scan_stitch.tcl flow/port_registers.tcl flow/spares.tcl \
+  flow/release_held.tcl flow/pin_places.tcl flow/compact_pins.tcl))
 $(eval $(call stage_key,cts,place,Routing,flow/cts.tcl flow/vt_plan.tcl flow/path_class.tcl))
 $(eval $(call stage_key,grt,cts,Detailed routing,))
 $(eval $(call stage_key,route,grt,Finishing,flow/route.tcl flow/vt_plan.tcl flow/path_class.tcl))

@@ -19,3 +19,12 @@ export IBC_PULL_MAX_SLEW = 50
 # whose net climbs to M7 to reach the pin, gave a 333 ps edge at the
 # slow corner, over the library's 320 ps.
 export IBC_MACRO_GATE_CELL = ICGx2_ASAP7_75t_L
+
+# Floorplan
+# The pins stand where the compact has them, so that either level drops
+# into the same place. Placed alone, the result pins came 15 um north.
+# The west and east pins are put there before global placement, the
+# north and south pins again after the pin placer, before the main
+# global placement.
+export IBC_PIN_PLACES = $(LP_FLOW_DIR)/compact_pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LP_FLOW_DIR)/pin_places.tcl

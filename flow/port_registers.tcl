@@ -142,6 +142,13 @@ namespace eval port_registers {
 log_cmd place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
   {*}[env_var_or_empty PLACE_PINS_ARGS]
 
+# Put the pins where another level of the same outline has them, if the
+# level asks for it
+if {[info exists ::env(IBC_PIN_PLACES)] && $::env(IBC_PIN_PLACES) ne ""} {
+  source $::env(IBC_PIN_PLACES)
+  puts "port_registers: pins placed as in $::env(IBC_PIN_PLACES)"
+}
+
 # Hold the pins of the west and east edges. The north and south pins go
 # back to the pin placer: with every pin placed, the flow would skip the
 # first placement, by which the scan chains are stitched.

@@ -26,10 +26,10 @@ name = "FF"
 role = "fast"
 rcx = "build/ibc_search_lp/rcx_patterns.rules"
 
-# The pins keep the compact outline's edges and order
+# The pins keep the compact's places and order
 [frozen]
 start = "build/ibc_search_compact/final/ibc_search.def"
-keep = ["ports", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the low-power base keeps the compact's outline and interface, so that an encoder core takes either block"
 
 [[macro]]
