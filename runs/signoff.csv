@@ -131,3 +131,26 @@ ibc_search_fast_meco,setup_slack_ns,0.041033
 ibc_search_fast_meco,synth_cells,63297
 ibc_search_fast_meco,timed_endpoints,79312
 ibc_search_fast_meco,wire_length_um,1.12896e+06
+ibc_search_lp,bench_budget_118_sb_cycles,7808
+ibc_search_lp,bench_budget_119_sb_cycles,7808
+ibc_search_lp,bench_budget_120_sb_cycles,7808
+ibc_search_lp,bench_budget_127_sb_cycles,7808
+ibc_search_lp,bench_lanes,3
+ibc_search_lp,bench_pv_latency_cycles,12
+ibc_search_lp,bench_sb_candidates,22656
+ibc_search_lp,bench_sb_cycles,7818
+ibc_search_lp,candidates_per_lane,7552
+ibc_search_lp,cell_area_um2,12894.4
+ibc_search_lp,core_area_um2,60634.1
+ibc_search_lp,die_area_um2,64963.8
+ibc_search_lp,excepted_endpoints,272
+ibc_search_lp,exceptions,13
+ibc_search_lp,hold_slack_ns,0.001212
+ibc_search_lp,max_delays_ns,11
+ibc_search_lp,period_ns,1
+ibc_search_lp,power_mw,109.984
+ibc_search_lp,setup_slack_ns,0.083739
+ibc_search_lp,standard_cell_power_mw,35.8251
+ibc_search_lp,synth_cells,60360
+ibc_search_lp,timed_endpoints,79266
+ibc_search_lp,wire_length_um,1.15028e+06
