@@ -76,8 +76,33 @@ def verdict(log):
     return "undecided"
 
 
+def without_low_power(text):
+    """Keep the text that elaborates without IBC_LOW_POWER, as the released revisions do"""
+    kept = []
+    stack = []
+    for line in text.splitlines(keepends=True):
+        word = line.strip()
+        if word == "`ifdef IBC_LOW_POWER":
+            stack.append(False)
+        elif word == "`ifndef IBC_LOW_POWER":
+            stack.append(True)
+        elif word.startswith(("`ifdef", "`ifndef", "`elsif")):
+            fail(f"the proof reads only IBC_LOW_POWER conditionals, not '{word}'")
+        elif stack and word == "`else":
+            stack[-1] = not stack[-1]
+        elif stack and word == "`endif":
+            stack.pop()
+        elif all(stack):
+            kept.append(line)
+    if stack:
+        fail("an IBC_LOW_POWER block is not closed")
+    return "".join(kept)
+
+
 def prepare_buffer(text, name):
     """Rename the module, take the macro out to ports and bring out the store"""
+    # The proof is of the released revisions, where IBC_LOW_POWER is not set.
+    text = without_low_power(text)
     if text.count("module ibc_source_buffer (") != 1:
         fail("ibc_source_buffer is not declared once")
     text = text.replace("module ibc_source_buffer (", f"module {name} (", 1)
