@@ -537,3 +537,46 @@ Configuration). ``make views-compact-meco`` and ``make views-fast-meco``
 write their views into ``build/views/``, with the spare map, in which
 the 24 and 26 spares that revision B uses keep their names.
 
+
+Low-power base
+--------------
+
+``ibc_search_lp`` is revision B with the power options of the Plan of
+ibc_search (section Power): each search read enables only the four or
+six window banks that it uses, each of the ten macros has a clock gate
+of its own beside its clock pin, each bank's read register loads only
+after that bank's read, and the register groups that load once a block
+have gates of their own. Its build folder is ``build/ibc_search_lp/``,
+its sign-off configuration ``signoff/ibc_search_lp.toml``, and ``make
+views-lp`` writes its views, with the spare map, into
+``build/views/ibc_search_lp/``. Any layout or check target runs on it as
+``make lp-TARGET``.
+
+You see nothing of the change at the ports. The die, core, macro
+places, power grid and bump assumption are those of the compact
+derivative, and every pin has the compact's box, layer and order, which
+the sign-off's frozen check compares with the compact's final DEF. The
+function at the ports is revision B's: the twelve bench runs of revision
+B pass unchanged on its design file, and the sign-off's equivalence,
+rtl and gate simulation checks compare its netlist with its RTL. The
+port budgets, the latency of 12 cycles and the throughput are those of
+revision B.
+
+The clock tree now ends at ten more gates. Each macro's gate stands
+within 10 um of its clock pin, and at the slow corner the macros are
+clocked between 72 ps before and 39 ps after the mean arrival at the
+registers (``make own-checks-lp``, which runs the clock report in both
+modes). The scan enable opens every gate, so scan shift clocks every
+macro as in the other levels.
+
+On the bench's workload at the typical corner the low-power base draws
+110.0 mW, against 128.4 mW for the compact derivative: 74.2 mW in the
+macros and 35.8 mW in the standard cells, clock tree included (sign-off
+of the level, Run records, Power 02). 12.9 mW of the saving is the flat
+clock pin energy of the SRAM views on edges that the gates now remove,
+and it is an estimate: without it the total would be about 122.8 mW.
+Budget the chip's supply for the compact's figure until compiled SRAMs
+give better data. The static drop at the assumed bumps is 1.51% of the
+supply on the worst rail, against 1.54% for the compact, on the same
+grid and bump assumption, so the supply pins and the bump map above stay
+as for the compact.

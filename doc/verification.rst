@@ -191,6 +191,47 @@ bench:
   takes each read at the other clock edge, but scan mode has no
   functional result to compare.
 
+Low-power logic
+---------------
+
+The power changes of ``ibc_search_lp`` (Plan of ibc_search, section
+Power) have two own tests beside the bench, whose twelve runs pass on
+the level's design file unchanged. CI runs both with their bad cases;
+the release run runs the bad cases.
+
+``make power-window`` runs the window alone, with its gates and the
+macro models, and keeps its own copy of the eight banks. It fills the
+banks, reads every bank in the first cycle after its write (the same
+word and other words, by search and hash reads), writes every bank while
+its read is in flight, makes a main and a
+PV search read of each of the eight enable patterns (the row offset
+modulo 4 and the third-quad flag), a hash read of all banks, a write of
+each bank followed by a read that leaves it out, and 4,000 cycles of
+random traffic. At every read it checks every word of the enabled banks,
+that every held bank's read register kept its word, and that each
+macro took exactly the edges of its enables. It fails if a pattern, the
+hash read or a bank's write was never seen. Bad cases: a decode without
+the third row quad (``tests/cases/power_window_no_third_quad.patch``),
+which fails on a macro edge, and read registers that load at every read
+(``power_window_load_all.patch``), which fails on a held word that
+changed.
+
+``make power-edges`` runs the bench's workload with a probe
+(``tests/power_edges_probe.sv``) that counts each macro's clock edges
+and compares them per 1,000 core cycles with the Plan's estimates in
+``tests/cases/power_edges_estimate.txt``, within 5%. The bench must
+pass in the same run. Bad case: revision B, whose ungated macros take
+every edge, misses all ten estimates while its bench passes.
+
+What these tests leave out: the start quad and column group of each
+directed search read are drawn at random, so the wraps of the row quads
+and column groups are reached by chance and by the random traffic, not
+by a directed case each; neither test runs with ``scan_en`` high, where
+every gate is open (scan shift of the level is the own scan check's);
+and the source buffer's and hash table's gates are checked only by
+their edge totals on the workload, not edge by edge against their
+enables.
+
 Own checks
 ----------
 
