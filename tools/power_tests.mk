@@ -8,7 +8,7 @@ POWER_REVB_DESIGN_FILE := designs/ibc_search_revb.json
 POWER_ESTIMATE := tests/cases/power_edges_estimate.txt
 POWER_TIMEOUT_S ?= 600
 
-.PHONY: power-window power-edges power-tests-cases
+.PHONY: power-window power-edges power-banks power-tests-cases
 
 # Sources and defines of a design file
 power_field = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print($(2))')
@@ -24,6 +24,13 @@ power_window_sim = timeout $(POWER_TIMEOUT_S) $(SIM) sim --seed 1 --top power_wi
 power_edges_sim = timeout $(POWER_TIMEOUT_S) $(SIM) sim --seed 1 --top ibc_search_tb --top power_edges_probe -y tb/models +libext+.sv \
   $(call power_defines,$(1)) $(call power_sources,$(1)) tests/power_edges_probe.sv \
   +test=workload +period_ns=1.0 +edges_estimate=$(POWER_ESTIMATE)
+
+# Bank enable probe beside the bench, on the design file's RTL taken from
+# folder $(1)
+power_rtl_sources = $(call power_field,$(POWER_DESIGN_FILE)," ".join([f.replace("rtl/", "$(1)/", 1) for f in d["files"]] + d["bench"]["files"]))
+power_banks_sim = timeout $(POWER_TIMEOUT_S) $(SIM) sim --seed 1 --top ibc_search_tb --top power_banks_probe -y tb/models +libext+.sv \
+  $(call power_defines,$(POWER_DESIGN_FILE)) $(call power_rtl_sources,$(1)) tests/power_banks_probe.sv \
+  +test=workload +period_ns=1.0
 
 power-window:
 	@mkdir -p $(POWER_DIR)
@@ -42,6 +49,16 @@ power-edges:
 	    if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(POWER_DIR)/edges.log \
 	        || ! tail -n 1 $(POWER_DIR)/edges.log | grep -qx 'POWER EDGES PASS'; then \
 	        tail -n 20 $(POWER_DIR)/edges.log; echo "power-edges: did not end on BENCH PASS and POWER EDGES PASS, see $(POWER_DIR)/edges.log"; exit 1; \
+	    fi
+
+power-banks:
+	@mkdir -p $(POWER_DIR)
+	@echo "power-banks: bank enables of every search read of $(POWER_DESIGN_FILE) by $(SIM)"
+	@status=0; $(call power_banks_sim,rtl) 2>&1 | tee $(POWER_DIR)/banks.log \
+	    | grep --line-buffered -E '^(power_banks|POWER BANKS|BENCH|running case)' || status=1; \
+	    if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(POWER_DIR)/banks.log \
+	        || ! tail -n 1 $(POWER_DIR)/banks.log | grep -qx 'POWER BANKS PASS'; then \
+	        tail -n 20 $(POWER_DIR)/banks.log; echo "power-banks: did not end on BENCH PASS and POWER BANKS PASS, see $(POWER_DIR)/banks.log"; exit 1; \
 	    fi
 
 # Bad cases
@@ -69,3 +86,9 @@ power-tests-cases:
 	@$(call power_expect_failure,$(call power_window_sim,$(POWER_CASES_DIR)/power_window_no_third_quad/rtl),power_window_no_third_quad,POWER WINDOW PASS,macro clock took)
 	@$(call power_patched_rtl,power_window_load_all)
 	@$(call power_expect_failure,$(call power_window_sim,$(POWER_CASES_DIR)/power_window_load_all/rtl),power_window_load_all,POWER WINDOW PASS,changed without a read of the bank)
+# The third-quad flag of a PV read stuck at 1 enables two banks too many on
+# a PV read that starts on a quad boundary; the bench must still pass.
+	@$(call power_patched_rtl,power_banks_pv_third_quad)
+	@$(call power_expect_failure,$(call power_banks_sim,$(POWER_CASES_DIR)/power_banks_pv_third_quad/rtl),power_banks_pv_third_quad,POWER BANKS PASS,its rows need)
+	@grep -qx 'BENCH PASS' $(POWER_CASES_DIR)/power_banks_pv_third_quad.txt \
+	    || { echo "power-tests-cases: the bench did not pass with power_banks_pv_third_quad.patch, see $(POWER_CASES_DIR)/power_banks_pv_third_quad.txt"; exit 1; }
