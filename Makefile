@@ -98,7 +98,7 @@ ci-bench-lp: ci-signoff
 
 ci-power:
 	@echo "ci: power logic tests and the power breakdown, with their bad cases"
-	$(MAKE) power-window power-edges power-tests-cases power-breakdown-case
+	$(MAKE) power-window power-edges power-banks power-tests-cases power-breakdown-case
 
 ci-check-cases:
 	@echo "ci: spare and port register checks on their bad cases"

@@ -191,13 +191,53 @@ bench:
   takes each read at the other clock edge, but scan mode has no
   functional result to compare.
 
+The mutant run of ``ibc_search_lp`` draws its own mutants from the
+low-power RTL. In the release 1.4 run two survived: the parity copy
+mutant above, among the control mutants, and, in the new logic, the
+third-quad flag of a PV read (``pv_vector[17:16] != 2'd0`` in
+``rtl/ibc_candgen.sv``) stuck at 1. With it, every PV search read
+enables the six banks of three row quads, where a read whose rows start
+on a quad boundary needs the four banks of two. No stimulus at the ports
+shows it, for these reasons, read from the RTL:
+
+* ``search_third_quad`` goes from the candidate generator to the window
+  alone, where it only forms the set of banks that a search read enables
+  (``search_banks``). The set sets each bank's chip enable and clock
+  gate at the read edge, and so which read registers load after it.
+* The extra banks, those of the third quad in both column groups, make a
+  read at the read's address. A read changes no word of a macro, and the
+  window grants one access per cycle, so no write to them is lost.
+* Their read registers then hold other words, but the read selects rows
+  only from the two quads that hold its eight rows, which the mutant
+  leaves enabled. Any later read that selects rows of those banks
+  enables them itself and loads their registers at its own read edge. A
+  hash read enables all eight banks. Revision B, whose window enables
+  all eight banks at every search read and loads every read register,
+  passes the same twelve bench runs.
+
+So the mutant changes only the clock edges and power of those banks,
+which the bench cannot see. The edge probe does not catch it either: on
+the mutant the workload run passes with banks 0 and 4 at 647.0 edges
+per 1,000 cycles against 646 planned (+0.1%, tolerance 5%), since few PV
+reads start on a quad boundary. The bank probe below was written for
+it: it checks each search read's enables against the rows that the
+read takes, and fails on the mutant
+(``tests/cases/power_banks_pv_third_quad.patch``) at each of the 344 PV
+reads of the workload that start on a quad boundary, while the bench
+passes. The sign-off's mutant run uses the bench alone, so the mutant
+still counts as a survivor in the level's score (29 of 30, control 19
+of 20). The parity copy proof and the store word 13 proofs read the RTL
+without ``IBC_LOW_POWER``; they were not run on the low-power candidate
+generator and source buffer.
+
 Low-power logic
 ---------------
 
 The power changes of ``ibc_search_lp`` (Plan of ibc_search, section
-Power) have two own tests beside the bench, whose twelve runs pass on
-the level's design file unchanged. CI runs both with their bad cases;
-the release run runs the bad cases.
+Power) have three own tests beside the bench, whose twelve runs pass on
+the level's design file unchanged. CI runs all three with their bad cases;
+the release run runs the bad cases (the release 1.4 run, made before
+the bank probe, ran those of the other two).
 
 ``make power-window`` runs the window alone, with its gates and the
 macro models, and keeps its own copy of the eight banks. It fills the
@@ -215,6 +255,18 @@ the third row quad (``tests/cases/power_window_no_third_quad.patch``),
 which fails on a macro edge, and read registers that load at every read
 (``power_window_load_all.patch``), which fails on a held word that
 changed.
+
+``make power-banks`` runs the bench's workload with a probe
+(``tests/power_banks_probe.sv``) that takes, at every granted search
+read, the row offset that the alignment unit takes for it and the bank
+enables that the window registers, and fails unless the enables are
+exactly the banks of the row quads that hold the read's eight rows, in
+both column groups. It also fails unless main and PV reads both occur
+from a quad start and from inside a quad. On the workload it checked
+76,800 reads (main 19,276 from a quad start and 56,244 inside one, PV
+344 and 936). Bad case: the PV read's third-quad flag stuck at 1
+(``tests/cases/power_banks_pv_third_quad.patch``), with which the bench
+passes and the probe fails.
 
 ``make power-edges`` runs the bench's workload with a probe
 (``tests/power_edges_probe.sv``) that counts each macro's clock edges
