@@ -3,7 +3,7 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01, M02 and 1.3, whose
+reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01, M02, 1.3, L02, L06 and 1.4, whose
 figures are the sign-off command's. Run 04's area is that of the three-lane netlist, macros
 included. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command. In rows B01 to B03, (C) marks the
@@ -79,6 +79,23 @@ M02   revision B on the grade's GDS, full      +41.0 ps   0        +4.1 ps  n/a 
       clean clone beside the    sign-off PASS
       locked limits, all six    for all six
       levels
+L01   low-power base, compact   GDS, clock     +69.4 ps   0        +6.1 ps  0         n/a   n/a
+      settings (LP 01)          report FAIL
+L02   macro gate at the row end GDS, full      +79.4 ps   0        +6.1 ps  0         0     n/a
+      nearest its pin           sign-off FAIL
+                                (2 checks)
+L03   two-drive macro gates,    GDS            +110.5 ps  0        +5.4 ps  0         n/a   n/a
+      no slow pull of port
+      registers
+L04   L03, west and east pins   GDS            +98.7 ps   0        +6.8 ps  0         n/a   n/a
+      at the compact's places
+L06   L04, every pin as in the  GDS, full      +83.7 ps   0        +1.2 ps  0         0     41,581
+      compact                   sign-off PASS
+1.4   release run of ade87f3,   GDS, release   +114.6 ps  0        +1.4 ps  0         0     41,325
+      clean clone beside the    sign-off PASS
+      locked limits, all seven  for all seven
+      levels; low-power figures
+      equal L06
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
@@ -101,3 +118,6 @@ Records:
    base02_against_release12
    meco01_compact
    meco02_fast
+   power01_breakdown
+   lp01_trials
+   power02_against_compact

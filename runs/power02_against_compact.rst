@@ -117,7 +117,7 @@ alignment                        +160.0 ps              +141.5 ps
 SRAM access                      +167.2 ps              +180.4 ps
 compare                          +201.9 ps              +202.4 ps
 static drop, worst rail          1.54%                  1.51%
-port register skew (sign-off)    37.3 ps                see below
+port register skew (sign-off)    37.3 ps                27.2 ps (release 1.4)
 port register off the mean, SS   not in the records     29.1 ps (own clock
                                                         report)
 clock insertion skew, SS         not in the records     62.5 ps
@@ -135,10 +135,11 @@ compact's and stays small; the worst hold path of the router is a bank
 address register into bank 7 (+3.3 ps at FF). The drop fell with the
 power, from 1.54% to 1.51%.
 
-The sign-off's port register skew of the low-power base is in the
-release 1.4 run (Run records, row 1.4); the own clock report, which
-measures each port register's clock against the mean of all registers,
-gives 29.1 ps at SS and 22.4 ps at FF, under the 50 ps bound.
+The sign-off's port register skew of the low-power base, from the
+release 1.4 run (Run records, row 1.4), is 27.2 ps against the limit of
+50 ps; the own clock report, which measures each port register's clock
+against the mean of all registers, gives 29.1 ps at SS and 22.4 ps at
+FF.
 
 Not run: the power of the other workloads of the bench, and a gate-level
 power run with cell delays (the sign-off's activity leaves glitch power
