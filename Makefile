@@ -42,7 +42,7 @@ include eco/meco.mk
 include tools/meco.mk
 include tools/power_tests.mk
 
-.PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-power ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-lp ci-fast ci-early-run signoff clean
+.PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-group-checks ci-group-base ci-group-lp ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-power ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-lp ci-fast ci-early-run signoff clean
 
 lint: lint-rtl
 
@@ -63,8 +63,30 @@ early-synth: $(SYNTH_NETLIST)
 # The compact outline and the 1.2 GHz grade through placement (ci-compact,
 # ci-fast) run in the release run only, since their RTL and placement
 # scripts are those of release 1.3.
-ci: ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-power ci-check-cases ci-lookup-proof ci-synth ci-place ci-equiv ci-early ci-floorplan ci-lp
+# After the sign-off of the bench, three groups run side by side, each in a
+# make of its own with one job and a log of its own: the checks and tests,
+# the baseline through placement, and the low-power base's bench and
+# placement. They share no build folder. Each group's log is printed when
+# all three have ended.
+CI_GROUPS := checks base lp
+
+ci: ci-signoff
+	@mkdir -p build/ci
+	@echo "ci: groups $(CI_GROUPS) side by side, logs in build/ci/"
+	@status=0; \
+	for group in $(CI_GROUPS); do \
+	    $(MAKE) -j1 ci-group-$$group > build/ci/$$group.log 2>&1 & echo $$! > build/ci/$$group.pid; \
+	done; \
+	for group in $(CI_GROUPS); do \
+	    if wait $$(cat build/ci/$$group.pid); then result="passed"; else result="FAILED"; status=1; fi; \
+	    echo "ci: log of the $$group group"; cat build/ci/$$group.log; echo "ci: the $$group group $$result"; \
+	done; \
+	exit $$status
 	@echo "ci: every step passed"
+
+ci-group-checks: ci-bench ci-bench-revb ci-power ci-check-cases ci-lookup-proof
+ci-group-base: ci-synth ci-place ci-equiv ci-early ci-floorplan
+ci-group-lp: ci-bench-lp ci-lp
 
 ci-signoff:
 	@echo "ci: sign-off of lock, design, bench, coverage and mutants"
@@ -74,12 +96,12 @@ ci-signoff:
 	    || { echo "ci: sign-off of lock, design, bench, coverage and mutants did not end PARTIAL or OPEN"; exit 1; }
 
 # The project's own bench run counts the candidates at the design's lanes.
-ci-bench: ci-signoff
+ci-bench:
 	@echo "ci: bench with the lane probe"
 	$(MAKE) bench
 
 # Revision B's bench, on the configuration of its compact level
-ci-bench-revb: ci-signoff
+ci-bench-revb:
 	@echo "ci: bench of revision B"
 	$(MAKE) $(COMPACT_MECO_DERIVED)
 	signoff run $(COMPACT_MECO_SIGNOFF_CONFIG) --only design,bench --out build/signoff_ci_revb 2>&1 \
@@ -88,7 +110,7 @@ ci-bench-revb: ci-signoff
 	    || { echo "ci: sign-off of revision B's design and bench did not end PARTIAL"; exit 1; }
 
 # The low-power base's bench, on its own configuration
-ci-bench-lp: ci-signoff
+ci-bench-lp:
 	@echo "ci: bench of the low-power base"
 	$(MAKE) $(LP_DERIVED)
 	signoff run $(LP_SIGNOFF_CONFIG) --only design,bench --out build/signoff_ci_lp 2>&1 \
@@ -108,7 +130,7 @@ ci-lookup-proof:
 	@echo "ci: lookup proof of the store word 13 clock mutant, and its bad case"
 	$(MAKE) lookup-proof lookup-proof-case
 
-ci-synth: ci-signoff
+ci-synth:
 	@echo "ci: synthesis"
 	$(MAKE) synth
 
@@ -142,7 +164,7 @@ ci-compact: ci-floorplan
 
 # The low-power base through placement, with its own early sign-off and
 # the equivalence of its placed netlist
-ci-lp: ci-floorplan
+ci-lp:
 	@echo "ci: low-power base through global placement"
 	$(MAKE) lp-synth lp-place
 	$(MAKE) lp-placed-check lp-$(FLOORPLAN_CHECK_TARGET)
