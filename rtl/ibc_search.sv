@@ -1,7 +1,13 @@
 // IBC search engine
 
 module ibc_search #(
+  // A level sets its lane count by the define IBC_LANES of its design
+  // file, since a design file carries defines only.
+`ifdef IBC_LANES
+  parameter int LANES = `IBC_LANES
+`else
   parameter int LANES = 3
+`endif
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -486,8 +486,8 @@ bind ibc_result ibc_candidate_probe #(
 module ibc_search_tb;
 
   // Lanes of the design and the model
-  // Define IBC_LANES to build both at another lane count. Without it the
-  // design keeps its default, because a netlist has no parameters.
+  // The define IBC_LANES sets both, the design's through its default, since
+  // a netlist has no parameters. Without it both are at three lanes.
 `ifdef IBC_LANES
   localparam int LANES = `IBC_LANES;
 `else
@@ -554,13 +554,7 @@ module ibc_search_tb;
   wire ring_out;
   wire [7:0] scan_out;
 
-`ifdef IBC_LANES
-  ibc_search #(
-    .LANES (LANES)
-  ) dut (
-`else
   ibc_search dut (
-`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .rec_valid  (rec_valid),
