@@ -41,6 +41,7 @@ include eco/eco.mk
 include eco/meco.mk
 include tools/meco.mk
 include tools/power_tests.mk
+include tools/frozen_rtl.mk
 
 .PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-group-checks ci-group-base ci-group-lp ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-power ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-lp ci-fast ci-early-run signoff clean
 
@@ -287,6 +288,30 @@ own-checks-lp: $(LP_DERIVED)
 	$(MAKE) own-checks $(LP_VARS) CLOCK_GATE_DISTANCE_UM=$(LP_GATE_DISTANCE_UM)
 	$(MAKE) clock-report $(LP_VARS) CLOCK_REPORT_MODE=shift CLOCK_GATE_DISTANCE_UM=$(LP_GATE_DISTANCE_UM)
 	$(MAKE) spare-check port-register-check $(LP_VARS)
+
+# Four-lane derivative of the low-power base on the compact outline
+# The low-power base with LANES = 4, set by its design file, laid out from
+# its own netlist with the base's settings and checked as the base is.
+LP4 := build/ibc_search_lp4
+LP4_DESIGN_FILE := designs/ibc_search_lp4.json
+LP4_SIGNOFF_CONFIG := signoff/ibc_search_lp4.toml
+LP4_DERIVED := $(call level_derived,$(LP4))
+LP4_VARS = $(call level_vars,$(LP4),$(LP4_SIGNOFF_CONFIG),flow/compact.mk flow/lp.mk flow/lp4.mk,doc/ibc_search_lp4_layout.png,1000) \
+  DESIGN_FILE=$(LP4_DESIGN_FILE)
+$(eval $(call level_rules,$(LP4)))
+
+.PHONY: lp4 own-checks-lp4
+
+lp4-%: $(LP4_DERIVED)
+	$(MAKE) $* $(LP4_VARS)
+
+lp4: lp4-synth lp4-final
+
+own-checks-lp4: $(LP4_DERIVED)
+	$(MAKE) eco-check ECO_DIR=$(LP4) ECO_CHECK_NETLIST=$(LP4)/pnr/results/asap7/$(TOP)/base/6_final.v
+	$(MAKE) own-checks $(LP4_VARS) CLOCK_GATE_DISTANCE_UM=$(LP_GATE_DISTANCE_UM)
+	$(MAKE) clock-report $(LP4_VARS) CLOCK_REPORT_MODE=shift CLOCK_GATE_DISTANCE_UM=$(LP_GATE_DISTANCE_UM)
+	$(MAKE) spare-check port-register-check $(LP4_VARS)
 
 # Revision B by a metal-only change of each product base
 # Each synthesizes revision B with its base's settings, and patches the
