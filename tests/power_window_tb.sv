@@ -9,6 +9,7 @@ module power_window_tb;
   localparam real PERIOD_NS = 1.0;
   localparam real DRIVE_NS = 0.2;
   localparam int RANDOM_CYCLES = 4000;
+  localparam int SCAN_CYCLES = 1000;
   localparam int MAX_MESSAGES = 40;
 
   // Ports
@@ -217,6 +218,56 @@ module power_window_tb;
     end
   end
 
+  // Count the edges at each read register's gated clock
+  longint read_edges [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_read_edges
+    initial read_edges[b] = 0;
+
+    always @(posedge u_window.g_read[b].u_gate.gclk) begin
+      if (u_window.g_read[b].u_gate.gclk === 1'b1) read_edges[b]++;
+    end
+  end
+
+  // Check every gate at every edge with scan_en high
+  // scan_en and the enables are sampled in the low half of the clock, where
+  // the gates' latches take them.
+  bit scan_armed = 1'b0;
+  logic [BANKS-1:0] scan_bank_enable;
+  logic [BANKS-1:0] scan_read_enable;
+  longint scan_edge_checks = 0;
+  longint scan_cycles = 0;
+  longint scan_opened [BANKS];
+  longint scan_read_opened [BANKS];
+  longint scan_base [BANKS];
+  longint scan_read_base [BANKS];
+
+  initial begin
+    foreach (scan_opened[b]) scan_opened[b] = 0;
+    foreach (scan_read_opened[b]) scan_read_opened[b] = 0;
+  end
+
+  always @(negedge clk) begin
+    if (scan_armed) begin
+      scan_cycles++;
+      for (int b = 0; b < BANKS; b++) begin
+        scan_edge_checks += 2;
+        if (edges[b] - scan_base[b] != 1)
+          error($sformatf("bank %0d macro clock took %0d edges at a core edge with scan_en high", b, edges[b] - scan_base[b]));
+        if (read_edges[b] - scan_read_base[b] != 1)
+          error($sformatf("bank %0d read register clock took %0d edges at a core edge with scan_en high", b,
+                          read_edges[b] - scan_read_base[b]));
+        if (scan_bank_enable[b] !== 1'b1) scan_opened[b]++;
+        if (scan_read_enable[b] !== 1'b1) scan_read_opened[b]++;
+      end
+    end
+    scan_armed = (scan_en === 1'b1);
+    scan_bank_enable = u_window.bank_ce_q;
+    scan_read_enable = u_window.bank_read_q;
+    scan_base = edges;
+    scan_read_base = read_edges;
+  end
+
   // Check the outputs in the middle of every cycle
   // A wrong word is reported once, and the reference then takes it over.
   logic [255:0] previous [BANKS];
@@ -400,6 +451,114 @@ module power_window_tb;
     settle();
   endtask
 
+  // Directed reads of the start quads and the wraps
+  // Each case writes fresh words to the row quads and column groups that its
+  // read must take, found from the rows and not from the window's address
+  // decode, and checks those words, the held banks and each bank's edges.
+  typedef struct {
+    string name;
+    bit    hash;
+    bit    pv;
+    int    quad;
+    int    group;
+    bit    third;
+  } directed_t;
+
+  directed_t directed [$];
+  bit directed_checked [$];
+
+  function automatic void add_directed(string name, bit hash, bit pv, int quad, int group, bit third);
+    directed_t entry;
+    entry.name = name;
+    entry.hash = hash;
+    entry.pv = pv;
+    entry.quad = quad;
+    entry.group = group;
+    entry.third = third;
+    directed.push_back(entry);
+    directed_checked.push_back(1'b0);
+  endfunction
+
+  // List the cases
+  // A start quad is the row quad of the tile that holds the read's first
+  // rows, so the row quad modulo 4. The start column group alternates
+  // between even and odd. The last row quad is 31 and the last column
+  // group 63.
+  function automatic void plan_directed();
+    for (int pv = 0; pv < 2; pv++) begin
+      string kind;
+      kind = pv ? "PV" : "main";
+      for (int start = 0; start < 4; start++)
+        for (int third = 0; third < 2; third++)
+          add_directed($sformatf("%s read from start quad %0d, %s quads", kind, start, third ? "three" : "two"),
+                       1'b0, 1'(pv), 4 * (start + 1) + start, 12 + 4 * start + (start + third) % 2, 1'(third));
+      add_directed($sformatf("%s read across the column group wrap", kind), 1'b0, 1'(pv), 9, 63, 1'b1);
+      add_directed($sformatf("%s read across the row quad wrap from quad 31, two quads", kind), 1'b0, 1'(pv), 31, 22, 1'b0);
+      add_directed($sformatf("%s read across the row quad wrap from quad 30, three quads", kind), 1'b0, 1'(pv), 30, 41, 1'b1);
+      add_directed($sformatf("%s read across the row quad wrap from quad 31, three quads", kind), 1'b0, 1'(pv), 31, 40, 1'b1);
+      add_directed($sformatf("%s read across both wraps", kind), 1'b0, 1'(pv), 31, 63, 1'b1);
+    end
+    add_directed("hash read across both wraps", 1'b1, 1'b0, 30, 63, 1'b0);
+  endfunction
+
+  task automatic directed_read(int index);
+    directed_t entry;
+    int quads;
+    int errors_before;
+    int compared;
+    logic [BANKS-1:0] banks;
+    logic [255:0] word [BANKS];
+    logic [255:0] held [BANKS];
+    longint edges_before [BANKS];
+
+    entry = directed[index];
+    phase = entry.name;
+    $display("power_window: %s (row quad %0d, column group %0d)", phase, entry.quad, entry.group);
+    quads = entry.hash ? 4 : (entry.third ? 3 : 2);
+    errors_before = errors;
+    unsettle_banks();
+
+    // Write the words that the read must take
+    banks = '0;
+    for (int step = 0; step < quads; step++)
+      for (int side = 0; side < 2; side++) begin
+        int quad;
+        int group;
+        int b;
+        quad = (entry.quad + step) % 32;
+        group = (entry.group + side) % 64;
+        b = bank_of(quad, group);
+        word[b] = random_word();
+        banks[b] = 1'b1;
+        write_word(quad, group, word[b]);
+      end
+    settle();
+
+    foreach (held[b]) held[b] = read_data[256 * b +: 256];
+    edges_before = edges;
+    if (entry.hash) hash_read(entry.quad, entry.group);
+    else search_read(entry.pv, entry.quad, entry.group, entry.third);
+    settle();
+
+    // Compare the banks of the read and those it left out
+    compared = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      logic [255:0] part;
+      part = read_data[256 * b +: 256];
+      if (banks[b]) begin
+        compared++;
+        if (part !== word[b]) error($sformatf("bank %0d read %h, the read's rows hold %h", b, part, word[b]));
+        if (edges[b] - edges_before[b] != 1)
+          error($sformatf("bank %0d macro clock took %0d edges at a read of its rows", b, edges[b] - edges_before[b]));
+      end else begin
+        if (part !== held[b]) error($sformatf("bank %0d left out of the read changed from %h to %h", b, held[b], part));
+        if (edges[b] != edges_before[b])
+          error($sformatf("bank %0d left out of the read took %0d macro clock edges", b, edges[b] - edges_before[b]));
+      end
+    end
+    if (compared == 2 * quads && errors == errors_before) directed_checked[index] = 1'b1;
+  endtask
+
   // Random legal traffic
   // Each requester holds its request and address until it is granted, and
   // a PV read comes at any cycle.
@@ -508,6 +667,10 @@ module power_window_tb;
           settle();
         end
 
+    // Directed reads of every start quad and of the wraps
+    plan_directed();
+    foreach (directed[i]) directed_read(i);
+
     // Hash read of every bank
     phase = "hash read";
     $display("power_window: %s", phase);
@@ -535,6 +698,31 @@ module power_window_tb;
     $display("power_window: %s, %0d cycles", phase, RANDOM_CYCLES);
     random_traffic(RANDOM_CYCLES);
 
+    // Random traffic with scan_en high
+    // Every gate is then open, so the read registers load unknown words after
+    // idle macro edges. Only the gates are checked, and the reference takes
+    // over the outputs when scan_en falls.
+    phase = "scan_en high";
+    $display("power_window: %s, %0d cycles", phase, SCAN_CYCLES);
+    checking = 1'b0;
+    scan_en = 1'b1;
+    random_traffic(SCAN_CYCLES);
+    scan_en = 1'b0;
+    @(negedge clk);
+    #(DRIVE_NS);
+    foreach (edges[b]) expected_edges[b] = edges[b];
+    foreach (previous[b]) previous[b] = read_data[256 * b +: 256];
+    checking = 1'b1;
+    @(posedge clk);
+    #(DRIVE_NS);
+
+    // Reads after scan_en falls
+    phase = "after scan_en";
+    $display("power_window: %s", phase);
+    hash_read($urandom_range(31), $urandom_range(63));
+    settle();
+    random_traffic(200);
+
     // Check that every enable pattern was seen
     phase = "coverage";
     for (int third = 0; third < 2; third++)
@@ -547,8 +735,24 @@ module power_window_tb;
       if (!seen_write[b]) error($sformatf("no write of bank %0d", b));
     if (word_checks == 0 || held_checks == 0 || edge_checks == 0) error("nothing was checked");
 
+    // Name every directed case that failed, past the message limit too
+    foreach (directed[i])
+      if (!directed_checked[i]) begin
+        errors++;
+        $display("power_window: ERROR, directed case '%s' did not run clean", directed[i].name);
+      end
+    if (directed.size() != 27) error($sformatf("%0d directed cases listed, expected 27", directed.size()));
+
+    // Check the scan_en phase
+    if (scan_cycles < SCAN_CYCLES) error($sformatf("%0d cycles with scan_en high, expected %0d", scan_cycles, SCAN_CYCLES));
+    foreach (scan_opened[b])
+      if (scan_opened[b] == 0 || scan_read_opened[b] == 0)
+        error($sformatf("bank %0d: no edge with scan_en high and the gate's own enable low", b));
+
     $display("power_window: %0d read words, %0d held words and %0d edge counts checked over %0d cycles",
              word_checks, held_checks, edge_checks, cycle);
+    $display("power_window: %0d of %0d directed cases ran clean", directed_checked.sum() with (int'(item)), directed.size());
+    $display("power_window: %0d gate edges checked in %0d cycles with scan_en high", scan_edge_checks, scan_cycles);
     for (int b = 0; b < BANKS; b++)
       $display("power_window: bank %0d took %0d macro clock edges", b, edges[b]);
     if (errors == 0) $display("POWER WINDOW PASS");
