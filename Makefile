@@ -42,8 +42,10 @@ include eco/meco.mk
 include tools/meco.mk
 include tools/power_tests.mk
 include tools/frozen_rtl.mk
+include tools/lanes.mk
+include tools/align_activity.mk
 
-.PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-group-checks ci-group-base ci-group-lp ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-power ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-lp ci-fast ci-early-run signoff clean
+.PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-group-checks ci-group-benches ci-group-base ci-group-lp4 ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-bench-lp4 ci-frozen-rtl ci-lanes ci-lp4 ci-power ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-lp ci-fast ci-early-run signoff clean
 
 lint: lint-rtl
 
@@ -63,13 +65,16 @@ early-synth: $(SYNTH_NETLIST)
 # Continuous integration
 # The compact outline and the 1.2 GHz grade through placement (ci-compact,
 # ci-fast) run in the release run only, since their RTL and placement
-# scripts are those of release 1.3.
-# After the sign-off of the bench, three groups run side by side, each in a
+# scripts are those of release 1.3. The low-power base's placement
+# (ci-lp) runs there too, since its RTL preprocesses to that of release
+# 1.4 (frozen-rtl) and its layout settings, which the four-lane level
+# takes in full, are placed in CI on that level.
+# After the sign-off of the bench, four groups run side by side, each in a
 # make of its own with one job and a log of its own: the checks and tests,
-# the baseline through placement, and the low-power base's bench and
-# placement. They share no build folder. Each group's log is printed when
-# all three have ended.
-CI_GROUPS := checks base lp
+# the low-power levels' benches, the baseline through placement, and the
+# four-lane level through placement. They share no build folder. Each
+# group's log is printed when all have ended.
+CI_GROUPS := checks benches base lp4
 
 ci: ci-signoff
 	@mkdir -p build/ci
@@ -85,9 +90,10 @@ ci: ci-signoff
 	exit $$status
 	@echo "ci: every step passed"
 
-ci-group-checks: ci-bench ci-bench-revb ci-power ci-check-cases ci-lookup-proof
+ci-group-checks: ci-bench ci-power ci-check-cases ci-lookup-proof ci-frozen-rtl ci-lanes
+ci-group-benches: ci-bench-revb ci-bench-lp ci-bench-lp4
 ci-group-base: ci-synth ci-place ci-equiv ci-early ci-floorplan
-ci-group-lp: ci-bench-lp ci-lp
+ci-group-lp4: ci-lp4
 
 ci-signoff:
 	@echo "ci: sign-off of lock, design, bench, coverage and mutants"
@@ -119,13 +125,30 @@ ci-bench-lp:
 	@tail -n 1 build/signoff_ci_lp.log | grep -Eq '^SIGNOFF PARTIAL ' \
 	    || { echo "ci: sign-off of the low-power base's design and bench did not end PARTIAL"; exit 1; }
 
+# The four-lane level's bench with the lane probe
+ci-bench-lp4:
+	@echo "ci: bench of the four-lane level with the lane probe"
+	$(MAKE) lp4-bench-figures
+
+# Distinct vectors a superblock at three and four lanes, and the probe's
+# bad cases
+ci-lanes:
+	@echo "ci: distinct vectors at three and four lanes, the alignment unit's activity, and their bad cases"
+	$(MAKE) distinct-vectors distinct-vectors-case align-activity align-activity-cases
+
+# The released design files against release 1.4
+ci-frozen-rtl:
+	@echo "ci: released RTL against release 1.4, and its bad case"
+	$(MAKE) frozen-rtl frozen-rtl-case
+
 ci-power:
 	@echo "ci: power logic tests and the power breakdown, with their bad cases"
-	$(MAKE) power-window power-edges power-banks power-tests-cases power-breakdown-case
+	$(MAKE) power-tests-levels power-tests-cases power-breakdown-case
+	$(MAKE) power-tests-cases POWER_DESIGN_FILE=$(LP4_DESIGN_FILE)
 
 ci-check-cases:
 	@echo "ci: spare and port register checks on their bad cases"
-	$(MAKE) check-cases
+	$(MAKE) check-cases lane-figures-case
 
 ci-lookup-proof:
 	@echo "ci: lookup proof of the store word 13 clock mutant, and its bad case"
@@ -171,6 +194,15 @@ ci-lp:
 	$(MAKE) lp-placed-check lp-$(FLOORPLAN_CHECK_TARGET)
 	$(MAKE) lp-ci-early-run
 	$(MAKE) lp-equiv EQUIV_NETLIST=$(LP)/place/$(TOP).v EQUIV_CELLS_IGNORED="$(TAP_CELLS)"
+
+# The four-lane level through placement, with its own early sign-off and
+# the equivalence of its placed netlist
+ci-lp4:
+	@echo "ci: four-lane level through global placement"
+	$(MAKE) lp4-synth lp4-place
+	$(MAKE) lp4-placed-check lp4-$(FLOORPLAN_CHECK_TARGET)
+	$(MAKE) lp4-ci-early-run
+	$(MAKE) lp4-equiv EQUIV_NETLIST=$(LP4)/place/$(TOP).v EQUIV_CELLS_IGNORED="$(TAP_CELLS)"
 
 # The 1.2 GHz grade through placement, with its own early sign-off
 ci-fast: ci-compact
@@ -313,6 +345,35 @@ own-checks-lp4: $(LP4_DERIVED)
 	$(MAKE) clock-report $(LP4_VARS) CLOCK_REPORT_MODE=shift CLOCK_GATE_DISTANCE_UM=$(LP_GATE_DISTANCE_UM)
 	$(MAKE) spare-check port-register-check $(LP4_VARS)
 
+# The sign-off bench can't bind the lane probe, so its candidate count is
+# the model's. The probed bench must find design and model at four lanes
+# and at least 30,000 candidates a superblock scored by the design's lanes.
+# Its bad case is the workload run's report of the three-lane base.
+LANE_FIGURES_LOG ?= $(LP4)/bench/run1.log
+LANE_FIGURES_LANES := 4
+LANE_FIGURES_MIN_CANDIDATES := 30000
+
+.PHONY: lp4-bench-figures lane-figures lane-figures-case
+lp4-bench-figures:
+	$(MAKE) lp4-bench
+	$(MAKE) lane-figures
+
+lane-figures:
+	@test -s $(LANE_FIGURES_LOG) || { echo "lane-figures: $(LANE_FIGURES_LOG) is missing"; exit 1; }
+	@grep -qx 'FIGURE lanes $(LANE_FIGURES_LANES)' $(LANE_FIGURES_LOG) \
+	    || { echo "lane-figures: the workload run did not report $(LANE_FIGURES_LANES) lanes"; exit 1; }
+	@grep -qx 'model and design at $(LANE_FIGURES_LANES) lanes' $(LANE_FIGURES_LOG) \
+	    || { echo "lane-figures: the probe did not find design and model at $(LANE_FIGURES_LANES) lanes"; exit 1; }
+	@candidates=$$(sed -n 's/^FIGURE sb_candidates //p' $(LANE_FIGURES_LOG)); \
+	    test -n "$$candidates" || { echo "lane-figures: no sb_candidates figure"; exit 1; }; \
+	    test "$$candidates" -ge $(LANE_FIGURES_MIN_CANDIDATES) \
+	    || { echo "lane-figures: $$candidates candidates a superblock, under $(LANE_FIGURES_MIN_CANDIDATES)"; exit 1; }; \
+	    echo "lane-figures: design and model at $(LANE_FIGURES_LANES) lanes, $$candidates candidates a superblock scored by the design's lanes"
+
+lane-figures-case:
+	@mkdir -p $(CASES_DIR)
+	@$(call expect_failure,$(MAKE) --no-print-directory lane-figures LANE_FIGURES_LOG=tests/cases/bench_three_lanes.txt,lane_figures_three,did not report 4 lanes)
+
 # Revision B by a metal-only change of each product base
 # Each synthesizes revision B with its base's settings, and patches the
 # base's routed database on its spare cells.
@@ -421,51 +482,120 @@ check-cases: meco-check-cases
 
 # Sign-off
 # Rebuilds every level from clean build folders (baseline, ECO, compact
-# outline, 1.2 GHz grade and the metal-only revision B of the last two),
-# runs every check and the own checks on each, and builds the hand-off
-# views.
+# outline, 1.2 GHz grade, the metal-only revision B of the last two, the
+# low-power base and its four-lane derivative), runs every check and the
+# own checks on each, and builds the hand-off views. Each level is a
+# pipeline of steps in build/release, and SIGNOFF_JOBS of them run side by
+# side, each layout at the flow's pinned thread count. A step that fails
+# is written down and the others go on. A sign-off run needs the final
+# DEF that its [frozen] table names, so it waits for that layout.
 ECO_SIGNOFF_CONFIG := signoff/ibc_search_eco.toml
-# --release for the release run. The low-power base takes the same flags
+# --release for the release run. A low-power level takes the same flags
 # unless a goal of it stands pending, when it runs without --release.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 2
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+LP4_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_LAYOUT_RESULTS = $(ECO_RESULTS)
+RELEASE := build/release
+RELEASE_LEVELS := ibc_search ibc_search_eco ibc_search_compact ibc_search_fast ibc_search_compact_meco \
+  ibc_search_fast_meco ibc_search_lp ibc_search_lp4
+
+# Each step's own makes run one job at a time, since a level's targets
+# (synthesis, then the layout) rely on their order.
+RELEASE_MAKE = $(MAKE) -j1
+
+# Run a step's commands, log them and write down how they ended
+release_step = @mkdir -p $(RELEASE); echo "release: $(1) started $$(date -u +%H:%M:%S)"; \
+  if ( $(2) ) > $(RELEASE)/$(1).log 2>&1; then echo passed > $(RELEASE)/$(1).status; \
+  else echo failed > $(RELEASE)/$(1).status; fi; \
+  echo "release: $(1) $$(cat $(RELEASE)/$(1).status) $$(date -u +%H:%M:%S)"
+
+# Sign-off run of a configuration to its log
+release_signoff = signoff run $(1) $(2) 2>&1 | tee build/$(3).log
+
+.PHONY: release-layout-base release-layout-compact release-layout-fast release-layout-lp release-layout-lp4 \
+  release-base release-eco release-compact release-fast release-compact-meco release-fast-meco release-lp \
+  release-lp4 release-cases release-levels
+
+# Layouts
+release-layout-base:
+	$(call release_step,layout_base,$(RELEASE_MAKE) synth && $(RELEASE_MAKE) $(FINAL_TARGET))
+
+release-layout-compact:
+	$(call release_step,layout_compact,$(RELEASE_MAKE) compact)
+
+release-layout-fast:
+	$(call release_step,layout_fast,$(RELEASE_MAKE) fast)
+
+release-layout-lp:
+	$(call release_step,layout_lp,$(RELEASE_MAKE) lp)
+
+release-layout-lp4:
+	$(call release_step,layout_lp4,$(RELEASE_MAKE) lp4)
+
+# Sign-off and own checks of each level
+release-base: release-layout-base
+	$(call release_step,ibc_search,$(call release_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),signoff) \
+	    && $(RELEASE_MAKE) own-checks && $(RELEASE_MAKE) views)
+
+release-eco: release-layout-base
+	$(call release_step,ibc_search_eco,$(RELEASE_MAKE) eco && $(call release_signoff,$(ECO_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),signoff_eco) \
+	    && $(RELEASE_MAKE) own-checks-eco && $(RELEASE_MAKE) views-eco)
+
+release-compact: release-layout-compact release-layout-base
+	$(call release_step,ibc_search_compact,$(call release_signoff,$(COMPACT_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),signoff_compact) \
+	    && $(RELEASE_MAKE) own-checks-compact && $(RELEASE_MAKE) views-compact)
+
+release-fast: release-layout-fast release-layout-base
+	$(call release_step,ibc_search_fast,$(call release_signoff,$(FAST_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),signoff_fast) \
+	    && $(RELEASE_MAKE) own-checks-fast && $(RELEASE_MAKE) views-fast)
+
+release-compact-meco: release-layout-compact
+	$(call release_step,ibc_search_compact_meco,$(RELEASE_MAKE) compact-meco \
+	    && $(call release_signoff,$(COMPACT_MECO_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),signoff_compact_meco) \
+	    && $(RELEASE_MAKE) own-checks-compact-meco && $(RELEASE_MAKE) views-compact-meco)
+
+release-fast-meco: release-layout-fast
+	$(call release_step,ibc_search_fast_meco,$(RELEASE_MAKE) fast-meco \
+	    && $(call release_signoff,$(FAST_MECO_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),signoff_fast_meco) \
+	    && $(RELEASE_MAKE) own-checks-fast-meco && $(RELEASE_MAKE) views-fast-meco)
+
+release-lp: release-layout-lp release-layout-compact
+	$(call release_step,ibc_search_lp,$(call release_signoff,$(LP_SIGNOFF_CONFIG),$(LP_SIGNOFF_FLAGS),signoff_lp) \
+	    && $(RELEASE_MAKE) own-checks-lp && $(RELEASE_MAKE) views-lp)
+
+# The four-lane level also runs its bench with the lane probe.
+release-lp4: release-layout-lp4 release-layout-compact
+	$(call release_step,ibc_search_lp4,$(call release_signoff,$(LP4_SIGNOFF_CONFIG),$(LP4_SIGNOFF_FLAGS),signoff_lp4) \
+	    && $(RELEASE_MAKE) own-checks-lp4 && $(RELEASE_MAKE) views-lp4 && $(RELEASE_MAKE) lp4-bench-figures)
+
+# Bad cases of the own checks, and the released RTL against its release
+release-cases:
+	$(call release_step,cases,$(RELEASE_MAKE) check-cases lane-figures-case power-tests-levels power-tests-cases power-breakdown-case \
+	    frozen-rtl frozen-rtl-case && $(RELEASE_MAKE) power-tests-cases POWER_DESIGN_FILE=$(LP4_DESIGN_FILE))
+
+# The layouts come first, the baseline's and the compact's before the
+# rest, since most sign-off runs wait for them.
+release-levels: release-layout-base release-layout-compact release-layout-fast release-layout-lp release-layout-lp4 \
+  release-base release-eco release-compact release-fast release-compact-meco release-fast-meco release-lp release-lp4 \
+  release-cases
 
 signoff:
-	rm -rf $(BUILD) build/ibc_search_eco $(COMPACT) $(FAST) $(COMPACT_MECO) $(FAST_MECO) $(LP) \
-	    build/views build/checks build/checks_eco
-	$(MAKE) synth
-	$(MAKE) $(FINAL_TARGET)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_eco.log || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	$(MAKE) compact || status=1; \
-	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_compact.log || status=1; \
-	$(MAKE) own-checks-compact || status=1; \
-	$(MAKE) compact-meco || status=1; \
-	signoff run $(COMPACT_MECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_compact_meco.log || status=1; \
-	$(MAKE) own-checks-compact-meco || status=1; \
-	$(MAKE) fast || status=1; \
-	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_fast.log || status=1; \
-	$(MAKE) own-checks-fast || status=1; \
-	$(MAKE) fast-meco || status=1; \
-	signoff run $(FAST_MECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_fast_meco.log || status=1; \
-	$(MAKE) own-checks-fast-meco || status=1; \
-	$(MAKE) lp || status=1; \
-	signoff run $(LP_SIGNOFF_CONFIG) $(LP_SIGNOFF_FLAGS) 2>&1 | tee build/signoff_lp.log || status=1; \
-	$(MAKE) own-checks-lp || status=1; \
-	$(MAKE) check-cases power-tests-cases power-breakdown-case || status=1; \
-	$(MAKE) views views-eco views-compact views-fast views-compact-meco views-fast-meco views-lp || status=1; \
-	echo "signoff: ibc_search $$(tail -n 1 build/signoff.log)"; \
-	echo "signoff: ibc_search_eco $$(tail -n 1 build/signoff_eco.log)"; \
-	echo "signoff: ibc_search_compact $$(tail -n 1 build/signoff_compact.log)"; \
-	echo "signoff: ibc_search_fast $$(tail -n 1 build/signoff_fast.log)"; \
-	echo "signoff: ibc_search_compact_meco $$(tail -n 1 build/signoff_compact_meco.log)"; \
-	echo "signoff: ibc_search_fast_meco $$(tail -n 1 build/signoff_fast_meco.log)"; \
-	echo "signoff: ibc_search_lp $$(tail -n 1 build/signoff_lp.log)"; \
+	rm -rf $(BUILD) build/ibc_search_eco $(COMPACT) $(FAST) $(COMPACT_MECO) $(FAST_MECO) $(LP) $(LP4) \
+	    build/views build/checks build/checks_eco $(RELEASE)
+	$(MAKE) $(VIEWS_KIT_LIST)
+	@start=$$(date +%s); $(MAKE) -j$(SIGNOFF_JOBS) release-levels; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes with $(SIGNOFF_JOBS) steps side by side"
+	@status=0; \
+	for step in layout_base layout_compact layout_fast layout_lp layout_lp4 $(RELEASE_LEVELS) cases; do \
+	    result=$$(cat $(RELEASE)/$$step.status 2>/dev/null || echo "not run"); \
+	    echo "signoff: step $$step $$result"; test "$$result" = passed || status=1; \
+	done; \
+	for level in $(RELEASE_LEVELS); do \
+	    log=build/signoff$${level#ibc_search}.log; \
+	    echo "signoff: $$level $$(tail -n 1 $$log 2>/dev/null || echo 'no sign-off log')"; \
+	done; \
 	exit $$status
 
 # Own checks of what sign-off does not measure

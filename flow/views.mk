@@ -22,6 +22,9 @@ VIEWS_FAST_MECO_RULES ?= build/ibc_search_fast_meco/rcx_patterns.rules
 VIEWS_LP_SOURCE ?= build/ibc_search_lp/pnr/results/asap7/ibc_search/base
 VIEWS_LP_DIR ?= build/views/ibc_search_lp
 VIEWS_LP_RULES ?= build/ibc_search_lp/rcx_patterns.rules
+VIEWS_LP4_SOURCE ?= build/ibc_search_lp4/pnr/results/asap7/ibc_search/base
+VIEWS_LP4_DIR ?= build/views/ibc_search_lp4
+VIEWS_LP4_RULES ?= build/ibc_search_lp4/rcx_patterns.rules
 VIEWS_KIT_LIST ?= build/views/kit.txt
 VIEWS_CONFIG ?= $(CURDIR)/flow/config.mk
 VIEWS_SDC ?= flow/ibc_search.sdc
@@ -43,7 +46,7 @@ views_layout = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb $(VIEWS_TOP)
   $(VIEWS_TOP).def)) $(1)/6_final.odb)
 views_gds = $(firstword $(wildcard $(addprefix $(1)/,6_final.gds $(VIEWS_TOP).gds)) $(1)/6_final.gds)
 
-.PHONY: views views-eco views-compact views-fast views-compact-meco views-fast-meco views-lp views-check floorplan-picture
+.PHONY: views views-eco views-compact views-fast views-compact-meco views-fast-meco views-lp views-lp4 views-check floorplan-picture
 
 views: $(call views_files,$(VIEWS_DIR))
 	tclsh flow/views_check.tcl $(VIEWS_DIR)
@@ -66,6 +69,9 @@ views-fast-meco: $(call views_files,$(VIEWS_FAST_MECO_DIR)) $(VIEWS_FAST_MECO_DI
 views-lp: $(call views_files,$(VIEWS_LP_DIR)) $(VIEWS_LP_DIR)/$(VIEWS_TOP)_spares.csv
 	tclsh flow/views_check.tcl $(VIEWS_LP_DIR)
 
+views-lp4: $(call views_files,$(VIEWS_LP4_DIR)) $(VIEWS_LP4_DIR)/$(VIEWS_TOP)_spares.csv
+	tclsh flow/views_check.tcl $(VIEWS_LP4_DIR)
+
 # Spare map of a database that carries spare cells. After a metal-only
 # change the map still lists the spares that the patch took, since they
 # keep their names.
@@ -87,6 +93,10 @@ $(VIEWS_FAST_DIR)/$(VIEWS_TOP)_spares.csv: build/ibc_search_fast/final/$(VIEWS_T
 	python3 scripts/spare_map.py $< $@
 
 $(VIEWS_LP_DIR)/$(VIEWS_TOP)_spares.csv: build/ibc_search_lp/final/$(VIEWS_TOP).def scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $< $@
+
+$(VIEWS_LP4_DIR)/$(VIEWS_TOP)_spares.csv: build/ibc_search_lp4/final/$(VIEWS_TOP).def scripts/spare_map.py
 	@mkdir -p $(@D)
 	python3 scripts/spare_map.py $< $@
 
@@ -208,6 +218,7 @@ $(eval $(call views_rules,$(VIEWS_FAST_MECO_SOURCE),$(VIEWS_FAST_MECO_DIR),$(VIE
 
 # The low-power base keeps the compact's outline and extraction rules.
 $(eval $(call views_rules,$(VIEWS_LP_SOURCE),$(VIEWS_LP_DIR),$(VIEWS_LP_RULES)))
+$(eval $(call views_rules,$(VIEWS_LP4_SOURCE),$(VIEWS_LP4_DIR),$(VIEWS_LP4_RULES)))
 
 # Floorplan picture
 # The picture is drawn by OpenROAD's GUI, which can't read the router's
