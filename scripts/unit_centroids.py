@@ -6,6 +6,7 @@ import sys
 
 UNITS = ["u_result", "u_candgen", "u_align", "u_hash", "u_source", "u_window", "u_writer",
          "u_ring", "u_validity", "g_lane[0]", "g_lane[1]", "g_lane[2]"]
+LANE = re.compile(r"(g_lane\[\d+\])\.")
 
 
 def main(path):
@@ -32,6 +33,10 @@ def main(path):
                 continue
             name = match.group(1).replace("\\", "")
             unit = next((unit for unit in UNITS if name.startswith(unit + ".")), None)
+            lane = LANE.match(name)
+            if lane and not unit:
+                unit = lane.group(1)
+                units.setdefault(unit, [0.0, 0.0, 0])
             if unit:
                 units[unit][0] += int(match.group(2)) / scale
                 units[unit][1] += int(match.group(3)) / scale
