@@ -425,3 +425,144 @@ bank; the power arithmetic and both goals on the stated figures; the
 edge counts against the bank scheme; scan shift with every gate open;
 the gated register groups, which are written before they are read as
 in revision B; and throughput and the 12-cycle latency.
+
+Four lanes section
+------------------
+
+The Four lanes section of the Plan (``ibc_search_lp4``) changes the
+architecture of the low-power base, so it had a review of its own.
+Findings L1 to L5 were made on the job before its limits were locked,
+and L6 to L11 by a reviewer who had no part in the section and read the
+requirements and the whole plan with it. Severity is as for the Power
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - high
+     - A design file carries defines only, and the testbench overrode
+       the design's ``LANES`` under ``IBC_LANES``, which the sign-off
+       bench does not allow and a netlist cannot take. All twelve
+       gate-level runs of a four-lane level would fail, and without the
+       define the model stays at three lanes (``FIGURE lanes 3``, 22,656
+       candidates).
+     - ``IBC_LANES`` sets both the RTL's default of ``LANES`` and the
+       model's lanes, and the design is instantiated with no override.
+       Nothing else in the testbench changed.
+     - Sign-off of ``ibc_search_lp4`` (bench and gate-level runs at four
+       lanes), and the three-lane levels' bench figures in the release
+       run.
+   * - L2
+     - medium
+     - The sign-off bench cannot bind the lane probe, so its
+       ``sb_candidates`` is the model's count. A lane whose mask is
+       wrongly cleared would pass the candidate goals.
+     - The probed bench of the level runs in CI and in the release run
+       and fails unless design and model are at four lanes with at
+       least 30,000 candidates scored by the design's lanes.
+     - ``make lp4-bench-figures`` (``lane-figures``, with its bad case);
+       Run records, Lanes 02.
+   * - L3
+     - medium
+     - A release run synthesizes every level from the new RTL and
+       compares against that same build, so an edit for four lanes
+       that changed a shared three-lane expression would pass every
+       released level's checks.
+     - The preprocessed RTL of each released design file must equal
+       that of release 1.4 (ade87f3).
+     - ``make frozen-rtl`` in CI, and ``frozen-rtl-case`` on an edited
+       expression of the validity unit.
+   * - L4
+     - medium
+     - "No vector repeated" was false. The list puts the PV groups first
+       and the pattern repeats each PV's own group, so repeats remain at
+       four lanes too.
+     - The claim is dropped, and the distinct vectors are counted with
+       the model at both lane counts.
+     - ``make distinct-vectors`` (19,305.6 and 27,964.8 distinct vectors
+       a superblock); Run records, Lanes 02.
+   * - L5
+     - medium
+     - A fourth lane adds about 3.1 mW, so the total meets 116.0 mW only
+       through the 12.9 mW clock pin estimate of the SRAM views (about
+       126 mW without it).
+     - The goal outside the macros is the characterized one, and the
+       total without the estimate is given beside the goal and stands
+       as an open item if the total needs the estimate.
+     - Run records, Lanes 02, and the README's open items.
+   * - L6
+     - medium
+     - The requirements speak of about 31,500 candidates a superblock at
+       four lanes ((8,000 - 128) x 4). The schedule scores 7,552 x 4 =
+       30,208, 472 an 8x8 block, because 320 cycles of a superblock
+       score nothing new.
+     - No change. The 320 cycles are the block and superblock changes,
+       the refresh reads and the PV first reads of section Throughput,
+       and the specification's goal is at least 30,000. Shortening the
+       block change would change revision B's clamp of 118 and the
+       released RTL.
+     - Sign-off bench figures ``sb_candidates`` 30,208 and ``sb_cycles``
+       7,818.
+   * - L7
+     - medium
+     - The requirements fix the outline at a starting utilization of
+       53%, and the section starts placement at 65.9% with no word on
+       the rule. At 53% the die would be about 283 um, over the die
+       goal.
+     - The section derives the die that 53% would need and keeps the
+       compact's outline by the level's goals, as the compact did.
+     - Floorplan check (60% to 70%) and the sign-off goal
+       ``die_area_um2``.
+   * - L8
+     - low
+     - From 37,980 um2 after synthesis to 41,531 um2 after placement
+       the section named the steps but gave no areas, and "the fourth
+       lane adds 4,123 cells" counted the growth of the other lanes.
+     - The section gives the area at each step from the layout log, and
+       the lane growth as the new lane plus the other three.
+     - Plan, section Four lanes, Cells.
+   * - L9
+     - low
+     - The cut between the alignment and the lanes carries about 2,500
+       signals against 2,420 horizontal tracks of the band, which the
+       section did not count.
+     - The section counts the cut and names M6 over the bank rows for
+       the rest.
+     - Global route of the first layout, no overflow (Run records,
+       Lanes 01).
+   * - L10
+     - low
+     - No register or result field tells the lane count, so a host that
+       keeps its three-lane ``pat_cols`` searches 1.5 times as wide a
+       pattern with no error.
+     - The integration notes give ``pat_cols`` for each lane count and
+       tell the host to set it for the level that the core is built
+       with. No status field was added, since the ring's words are
+       those of the released levels.
+     - Integration notes, section Configuration.
+   * - L11
+     - low
+     - In section Compact outline, "2c + e = 191.34 - 166.25 - g" gives
+       20.77 um, not the 55.34 um that c = 27.67 um needs.
+     - Corrected to 59.66 - g.
+     - Plan, section Compact outline.
+
+The reviewer found these parts of the section sound: the cell table and
+its differences; the die, core and macro areas; the power estimate
+(38.93 mW outside the macros, 113.08 mW in total and 125.95 mW without
+the clock pin saving), with the 64 more strip flip-flops and the wider
+compare bounded at about 0.3 mW; the 8 by 11 strip at every start; the
+eight positions of the alignment and the six compares of the lanes;
+the unchanged stage table and PV latency; the bank enables with an
+11-column strip; the schedule of 8,000 cycles with 7,552 candidates a
+lane; the home group of a negative ``dx``; the gates of the fourth
+lane; and the lane count define. The section gave setup at the slow
+corner alone; hold, drop, the SLVT share and slew at four lanes are
+those of the sign-off (Run records, Lanes 02).

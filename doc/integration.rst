@@ -228,8 +228,15 @@ loads 118 sees the same results from either revision.
 ``pat_cols`` counts groups, and with three lanes a group is three
 vectors in a row, three groups to each 8 columns (starts 0, 3 and 5).
 A pattern of ``pat_cols`` groups is therefore about 8 x ``pat_cols`` / 3
-columns wide, not 4 x ``pat_cols`` as with four lanes. Set ``pat_cols``
-and ``pat_rows`` for three lanes (Plan of ibc_search, section Lanes).
+columns wide. The four-lane level ``ibc_search_lp4`` scores groups of
+four vectors, two to each 8 columns (starts 0 and 4), so the same
+``pat_cols`` spans 4 x ``pat_cols`` columns, 1.5 times as wide. The
+block has no register that tells its lane count and no result field
+that shows it, so set ``pat_cols`` for the level that the encoder core
+is built with: for a pattern of about ``W`` columns, ``pat_cols`` is
+``3W / 8`` at three lanes and ``W / 4`` at four. ``pat_rows`` counts
+rows at either lane count (Plan of ibc_search, sections Lanes and Four
+lanes).
 
 PV latency
 ----------

@@ -502,7 +502,7 @@ pins turned west. Across the die, the widths then add up as
 
     20.33 (hash) + g + 33.25 (source) + 2 x (2 x 33.25 + c) + e = 246.24 um,
 
-so 2c + e = 191.34 - 166.25 - g. The gap g between the hash table and
+so 2c + e = 246.24 - 20.33 - 33.25 - 133.00 - g = 59.66 - g. The gap g between the hash table and
 the source buffer is one halo and two rows of the 2.16 um grid,
 g = 4.32 um. An east column with tapped rows needs 14 um of rows and two
 4 um halos, which would leave channels of 16.7 um, so the east banks
@@ -943,3 +943,163 @@ Hazards
   unknown word after an edge without its enable. With gated clocks a
   macro takes no such edge in function mode, and the read registers load
   only after their bank's own read, never after a write or an idle edge.
+
+Four lanes
+----------
+
+``ibc_search_lp4`` is the low-power base built with ``LANES = 4``. Its
+design file sets the define ``IBC_LANES``, which gives the RTL's
+``LANES`` its default and the testbench's model its lane count, so a
+netlist and its RTL run on the same bench without a parameter override.
+Without the define both stay at three lanes, and the released design
+files preprocess to the text of release 1.4 (``make frozen-rtl``). The
+level keeps the compact's die, pins, pin order, macro places, power grid
+and bump assumption, so the block drops into the same slot of the
+encoder core. Its goals add four lanes, at least 30,000 scored
+candidates a superblock and 7,500 a lane, 116.0 mW on the workload at
+the typical corner, 41.0 mW outside the macros, 30 ps of setup at the
+slow corner and a die of at most 78,849 um2.
+
+Cells
+~~~~~
+
+The first synthesis of the level, against the four-lane netlist of the
+trial synthesis (Run records, run 04, revision A on the first kit) and
+the three-lane low-power base, by ``scripts/unit_cells.py``:
+
+=================== ========= ========= ========= ==============
+Unit                Run 04,   Low-power Four      Four lanes
+                    4 lanes   base      lanes     against base
+=================== ========= ========= ========= ==============
+(top)               1,445     1,041     1,029     -12
+one SAD lane        4,016     3,930     3,988     +58
+all SAD lanes       15,938    11,696    15,819    +4,123
+``u_align``         9,521     9,871     9,597     -274
+``u_candgen``       6,447     6,187     6,025     -162
+``u_hash``          11,425    11,826    11,811    -15
+``u_result``        7,359     6,156     6,285     +129
+``u_ring``          789       918       921       +3
+``u_source``        8,230     8,485     8,448     -37
+``u_validity``      757       714       772       +58
+``u_window``        2,714     2,795     2,791     -4
+``u_writer``        660       675       669       -6
+reset synchronizers 6         6         6         0
+total               65,291    60,370    64,173    +3,803
+area, um2           38,113.9  37,417.4  37,979.6  +562.2
+=================== ========= ========= ========= ==============
+
+The lanes grow by 4,123 cells, the new lane's 3,974 and 149 across the
+other three, and the alignment and the scheduler lose 436 between them,
+since four lanes need only two group starts in each 8-column unit. The
+total is 6.3% over the base and 1.7% under Run 04, whose result unit
+still held its slots and queue by multiplexers, before the clock gates
+of the low-power base.
+
+The cells with the macros take 37,980 um2 after synthesis. The layout
+log of the first layout gives the area at each step against the 60,634
+um2 core:
+
+=============================================== ========= ===========
+Step                                            Area, um2 Utilization
+=============================================== ========= ===========
+floorplan, scan flip-flops swapped in           38,386    63.3%
+tap cells                                       39,954    65.9%
+global placement with its spare cells          41,270    68.1%
+placement repair                                41,531    68.5%
+clock tree and its repair                       41,831    69.0%
+detailed routing, hold cells                    42,273    69.7%
+=============================================== ========= ===========
+
+Global placement thus starts at 65.9%, against 64.9% for the low-power
+base and 65.2% for the compact. The 53% of the first outline (section
+Floorplan) would need a core of about 75,400 um2 and a die of about
+283 um, over the die goal of 78,849 um2 (280.80 um square), so the level
+keeps the compact's outline by its goals.
+
+Datapath
+~~~~~~~~
+
+The strip is 8 rows by 11 columns (704 bits in each of eight rows of 88
+bits). Its start takes 8 positions: columns 0 and 4 of the tile's
+8-column unit and rows 0 to 3. The alignment is therefore an 8-to-1
+selection of three levels, against the 12-to-1 selection of four
+levels at three lanes. Each lane takes the 8 by 8 window of the strip at
+its own column offset (0 to 3), as at three lanes, and the lanes' adder
+trees, rate terms and costs are those of three lanes. The compare sets
+each lane against every other in one level of comparators, six in
+place of three, so its depth grows only by the wider AND of each lane's
+results, and a tie still goes to the lower lane. The stage table of
+section Pipeline and latency does not change, and the PV latency stays
+12 cycles.
+
+A PV's home group at four lanes starts at its ``dx`` rounded down to a
+multiple of 4, and its lane is ``dx`` modulo 4. The home start needs no
+table, so the scheduler keeps one pattern offset in place of three.
+The bank enables of the low-power base depend only on the read's row
+offset and its column group. The strip's 11 columns still lie in the
+two column groups that every search read takes, so four lanes change no
+enable, and the window's macros take the same edges on the workload
+(``make power-tests-lp4``). The result messages have no lane field, and no
+register tells the lane count, so a host that keeps the three-lane
+``pat_cols`` searches a pattern 1.5 times as wide with no error. The
+host learns the lane count from the level that the encoder core is
+built with and sets ``pat_cols`` for it (Integration notes for
+ibc_search, section Configuration).
+
+Floorplan
+~~~~~~~~~
+
+The lanes stand in the band between the bank rows, east of the
+alignment and west of the result stage, as at three lanes. The read
+buses of the two channels (2 x 1,024 bits) reach the alignment as
+before. The strip fans out to four lanes in place of three, and the
+source block (512 bits) reaches four lanes. In the first layout the
+four lanes' centroids lie at x = 165 to 168 um, y = 147 to 163 um,
+about 14 um west of the three lanes of the base, so the band takes the
+fourth lane beside the third rather than past the result stage.
+
+The busiest cut of the band is the one between the alignment and the
+lanes. It carries the east channel's read bus west (1,024), the strip
+east (704, against 640 at three lanes), the write bus to the east
+channel (256) and the source block to the lanes (512), about 2,500
+signals against the band's 2,420 horizontal tracks on M4 and M6 at the
+15% reserve (section Compact outline). The rest crosses on M6 over the
+bank rows, where the banks leave M5 to M7 free. The global route of the
+first layout ended with no overflow on any layer; its congestion was
+not split by cut.
+
+Power
+~~~~~
+
+From the low-power base's breakdown (Run records, Power 02) the three
+lanes draw 8.39 mW, 2.80 mW a lane (1.63 mW of registers and 1.17 mW
+combinational). A fourth lane and about 0.3 mW more of clock tree for
+its 796 registers add about 3.1 mW:
+
+=========================== ========= ================
+Class                       Base      Four lanes,
+                                      estimate
+=========================== ========= ================
+macros                      74.16     74.16
+clock tree                  7.77      8.07
+registers                   15.93     17.56
+combinational               12.03     13.20
+standard cell leakage       0.10      0.10
+**standard cells**          35.83     38.93
+**total**                   109.98    113.08
+total without the macro     122.85    125.95
+clock pin saving
+=========================== ========= ================
+
+The standard cells should stay 2.1 mW under the 41.0 mW goal, which the
+cell views characterize. The total meets 116.0 mW only through the SRAM
+views' clock pin estimate, as in the base, and is about 126 mW without
+it.
+
+Outline
+~~~~~~~
+
+The compact's outline is kept. The first layout (Run records, Lanes
+01) placed at 68.5% with no overflow at global route, +65.5 ps of setup
+at the slow corner there and +85.3 ps after routing, so no larger die
+was tried.
