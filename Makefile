@@ -44,8 +44,9 @@ include tools/power_tests.mk
 include tools/frozen_rtl.mk
 include tools/lanes.mk
 include tools/align_activity.mk
+include tests/proofs.mk
 
-.PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-group-checks ci-group-benches ci-group-base ci-group-lp4 ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-bench-lp4 ci-frozen-rtl ci-lanes ci-lp4 ci-power ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-lp ci-fast ci-early-run signoff clean
+.PHONY: own-checks own-checks-eco vt-mix vt-leakage lint synth equiv bench early-synth ci ci-group-checks ci-group-benches ci-group-base ci-group-lp4 ci-signoff ci-bench ci-bench-revb ci-bench-lp ci-bench-lp4 ci-frozen-rtl ci-lanes ci-proofs-lp4 ci-lp4 ci-power ci-check-cases ci-synth ci-place ci-equiv ci-early ci-floorplan ci-compact ci-lp ci-fast ci-early-run signoff clean
 
 lint: lint-rtl
 
@@ -91,7 +92,7 @@ ci: ci-signoff
 	@echo "ci: every step passed"
 
 ci-group-checks: ci-bench ci-power ci-check-cases ci-lookup-proof ci-frozen-rtl ci-lanes
-ci-group-benches: ci-bench-revb ci-bench-lp ci-bench-lp4
+ci-group-benches: ci-bench-revb ci-bench-lp ci-bench-lp4 ci-proofs-lp4
 ci-group-base: ci-synth ci-place ci-equiv ci-early ci-floorplan
 ci-group-lp4: ci-lp4
 
@@ -135,6 +136,12 @@ ci-bench-lp4:
 ci-lanes:
 	@echo "ci: distinct vectors at three and four lanes, the alignment unit's activity, and their bad cases"
 	$(MAKE) distinct-vectors distinct-vectors-case align-activity align-activity-cases
+
+# The proofs of the two surviving mutants on the four-lane RTL, and the
+# parity proof's bad case
+ci-proofs-lp4:
+	@echo "ci: parity copy and lookup proofs on the four-lane RTL"
+	$(MAKE) parity-proof-lp4 parity-proof-lp4-case lookup-proof-lp4
 
 # The released design files against release 1.4
 ci-frozen-rtl:

@@ -48,6 +48,7 @@ import sys
 import time
 from pathlib import Path
 
+import mutant_parity_copy_proof as parity
 import mutant_store13_clock_proof as first
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -382,6 +383,7 @@ def main():
     parser.add_argument("--pdr", action="store_true", help="leave out the invariants and search with abc pdr")
     parser.add_argument("--depth", type=int, default=8, help="k-induction depth")
     parser.add_argument("--limit", type=int, default=ENGINE_LIMIT, help="engine limit in seconds")
+    parser.add_argument("--design", type=Path, help="a design file whose defines and lane count the RTL is read with")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -395,6 +397,12 @@ def main():
     for source in sources:
         say(f"{source.relative_to(ROOT) if source.is_relative_to(ROOT) else source}, "
             f"md5 {hashlib.md5(source.read_bytes()).hexdigest()}")
+    defines, lanes, options = {}, LANES, ""
+    if args.design:
+        defines, lanes = parity.read_design(args.design)
+        options = "".join(f"-D {name}={value} " for name, value in defines.items())
+        say(f"{args.design}: defines {', '.join(f'{name}={value}' for name, value in defines.items()) or 'none'}, "
+            f"{lanes} lanes")
 
     cells = [ROOT / "rtl/ibc_clock_gate.sv", ROOT / "tb/models/ICGx1_ASAP7_75t_L.sv"]
     (work / "gate_cells.sv").write_text("".join(path.read_text() for path in cells))
@@ -422,8 +430,13 @@ def main():
         fail("the scheduler's lane count is not where the proof expects it")
     candgen_text = expose("ibc_candgen", candgen_text)
     (work / "candgen_cut.sv").write_text(candgen_text.replace("parameter int LANES = 4,",
-                                                              f"parameter int LANES = {LANES},"))
-    buffer_text, buffer_free = cut("ibc_source_buffer", units["ibc_source_buffer"].read_text())
+                                                              f"parameter int LANES = {lanes},"))
+    # The buffer's preparation drops the low-power branches, so a design file's
+    # branches are taken here, before it.
+    buffer_text = units["ibc_source_buffer"].read_text()
+    if args.design:
+        buffer_text = parity.live_text(buffer_text, defines)
+    buffer_text, buffer_free = cut("ibc_source_buffer", buffer_text)
     (work / "gold.sv").write_text(first.prepare_buffer(expose("ibc_source_buffer", buffer_text), "sb_gold"))
     write_table_stub(work)
     write_environment(work, {"candgen": candgen_free, "hash": hash_free, "source": buffer_free}, not args.pdr)
@@ -431,13 +444,13 @@ def main():
 
     files = ["candgen_cut.sv", "hash.sv", "table_stub.sv", "gold.sv", "gate_cells.sv"]
     (work / "environment.ys").write_text(
-        f"read_slang {' '.join(files)} --top ibc_candgen --top ibc_hash --top sb_gold\n"
+        f"read_slang {options}{' '.join(files)} --top ibc_candgen --top ibc_hash --top sb_gold\n"
         "read_verilog -formal environment.v\nprep -top environment\nflatten\n"
         "setundef -undriven -anyseq\nopt_clean\nmemory\nopt_clean\nwrite_rtlil environment.il\n")
     if first.run(["yosys", "-q", "-s", "environment.ys"], work, "environment.log") != 0:
         fail(f"yosys could not build the lookup proof, see {work}/environment.log")
     registers = count_cells(work)
-    say(f"scheduler ({LANES} lanes), hash unit and source buffer joined, {registers} register cells on clk "
+    say(f"scheduler ({lanes} lanes), hash unit and source buffer joined, {registers} register cells on clk "
         "before the cone of the property is taken")
 
     if args.pdr:
