@@ -226,63 +226,165 @@ read takes, and fails on the mutant
 reads of the workload that start on a quad boundary, while the bench
 passes. The sign-off's mutant run uses the bench alone, so the mutant
 still counts as a survivor in the level's score (29 of 30, control 19
-of 20). The parity copy proof and the store word 13 proofs read the RTL
-without ``IBC_LOW_POWER``; they were not run on the low-power candidate
-generator and source buffer.
+of 20).
+
+The mutant run of ``ibc_search_lp4`` draws its own mutants from the
+four-lane RTL, and the same two survived its first run (commit 8abbf18,
+without the release bars): the PV third-quad flag, which the bank probe
+catches at four lanes as at three (``make power-tests-lp4``), and the
+parity copy mutant.
+
+Both proof scripts take ``--design`` with a design file. They read the
+RTL with its defines and give the candidate generator, which they
+elaborate on its own, the lane count that ``ibc_search`` would give it.
+Without the option the RTL is read with no define, and the candidate
+generator then takes its own default of four lanes, so the parity proof
+of the three-lane freeze had in fact been made at four lanes. Under
+``IBC_LOW_POWER`` the candidate generator clocks its record fields
+through three more clock gates. The proof replaces each gate, like the
+one of stage 1, by its enable on ``clk``, which is exact, because the
+gate's latch holds the enable through the high phase of the clock, and
+the script fails if a gate drives anything but its registers or another
+clock remains. ``search_third_quad`` is compared while a search read is
+requested, and the window proof takes it equal from both sides under
+that condition. The store word 13 mutant's gate construct is unchanged
+under ``IBC_LOW_POWER``.
+
+============================== ===== ================= ================
+Design file                    Lanes Parity proof      Lookup proof
+============================== ===== ================= ================
+``design.json``                3     pass, 110 s       pass, 8 s
+``designs/ibc_search_lp.json`` 3     pass, 122 s       pass, 10 s
+``designs/ibc_search_lp4.json`` 4    pass, 89 s        pass, 10 s
+============================== ===== ================= ================
+
+The parity proof runs at depth 4 (``make parity-proof-base``,
+``parity-proof-lp`` and ``parity-proof-lp4``), the lookup proof with its
+33 invariants at depth 8 (``make lookup-proof``, ``lookup-proof-lp`` and
+``lookup-proof-lp4``). On ``tests/cases/mutant_parity_copy_bad.patch``,
+where the main read takes its block position from the other record, the
+base case fails at once on ``search_cg``. On
+``tests/cases/mutant_parity_copy_gate_open.patch``, where the hit
+vectors' gate is always open, the proof finds the hit vectors apart
+after one step. On its bad case at four lanes the lookup search without
+invariants finds a counterexample (``make lookup-proof-lp4-case``). CI
+runs the four-lane parity and lookup proofs and the parity bad case.
+The source buffer half of the store word 13 argument
+(``tests/mutant_store13_clock_proof.py``) has been run without
+``IBC_LOW_POWER`` only.
 
 Low-power logic
 ---------------
 
-The power changes of ``ibc_search_lp`` (Plan of ibc_search, section
-Power) have three own tests beside the bench, whose twelve runs pass on
-the level's design file unchanged. CI runs all three with their bad cases;
-the release run runs the bad cases (the release 1.4 run, made before
-the bank probe, ran those of the other two).
+The power changes of ``ibc_search_lp`` and its four-lane derivative
+``ibc_search_lp4`` (Plan of ibc_search, sections Power and Four lanes)
+have five own tests beside the bench. ``POWER_DESIGN_FILE`` picks the
+level (``designs/ibc_search_lp.json`` by default, or
+``designs/ibc_search_lp4.json``), and each level keeps its logs in its
+own folder (``build/power_tests`` or ``build/power_tests_lp4``).
+``make power-tests`` runs all five on one level, ``make power-tests-lp4``
+on the four-lane level and ``make power-tests-levels`` on both, in about
+45 s. ``make power-tests-cases`` runs the bad cases on either level in
+about 25 s. CI and the release run run all of them on both levels.
 
 ``make power-window`` runs the window alone, with its gates and the
 macro models, and keeps its own copy of the eight banks. It fills the
-banks, reads every bank in the first cycle after its write (the same
-word and other words, by search and hash reads), writes every bank while
-its read is in flight, makes a main and a
-PV search read of each of the eight enable patterns (the row offset
-modulo 4 and the third-quad flag), a hash read of all banks, a write of
-each bank followed by a read that leaves it out, and 4,000 cycles of
-random traffic. At every read it checks every word of the enabled banks,
-that every held bank's read register kept its word, and that each
-macro took exactly the edges of its enables. It fails if a pattern, the
-hash read or a bank's write was never seen. Bad cases: a decode without
-the third row quad (``tests/cases/power_window_no_third_quad.patch``),
-which fails on a macro edge, and read registers that load at every read
-(``power_window_load_all.patch``), which fails on a held word that
-changed.
+banks, reads every bank in the first cycle after its write, writes every
+bank while its read is in flight, makes a main and a PV search read of
+each of the eight enable patterns (the row offset modulo 4 and the
+third-quad flag), a hash read of all banks, a write of each bank
+followed by a read that leaves it out, and 4,000 cycles of random
+traffic. It then makes 27 directed reads: a main and a PV read from
+each start quad over two and over three row quads, a main and a PV read
+across the column group wrap (group 63 to group 0), across the row quad
+wrap (from quad 31 over two quads, and from quads 30 and 31 over three)
+and across both, and a hash read across both. Each directed read first
+writes fresh words to the row quads and column groups that its rows
+cover, found from the rows and not from the window's address decode.
+Every bank of those quads must then return its word after one macro
+edge, and every other bank must hold its word without an edge. Last
+come 1,000 cycles of random traffic with ``scan_en`` high, where each
+bank's macro clock and read register clock must rise at every edge, and
+200 cycles with the reference checks back on. The test fails unless all
+27 directed reads ran clean and every gate was opened by ``scan_en``
+with its own enable low. The window has no lane parameter, and both
+levels give the same result.
 
-``make power-banks`` runs the bench's workload with a probe
-(``tests/power_banks_probe.sv``) that takes, at every granted search
-read, the row offset that the alignment unit takes for it and the bank
-enables that the window registers, and fails unless the enables are
-exactly the banks of the row quads that hold the read's eight rows, in
-both column groups. It also fails unless main and PV reads both occur
-from a quad start and from inside a quad. On the workload it checked
-76,800 reads (main 19,276 from a quad start and 56,244 inside one, PV
-344 and 936). Bad case: the PV read's third-quad flag stuck at 1
-(``tests/cases/power_banks_pv_third_quad.patch``), with which the bench
-passes and the probe fails.
+``make power-banks`` checks, at every granted search read of the
+bench's workload, that the window enables exactly the banks of the row
+quads that hold the read's eight rows, in both column groups, and fails
+unless main and PV reads both occur from a quad start and from inside a
+quad.
 
-``make power-edges`` runs the bench's workload with a probe
-(``tests/power_edges_probe.sv``) that counts each macro's clock edges
-and compares them per 1,000 core cycles with the Plan's estimates in
-``tests/cases/power_edges_estimate.txt``, within 5%. The bench must
-pass in the same run. Bad case: revision B, whose ungated macros take
-every edge, misses all ten estimates while its bench passes.
+``make power-edges`` counts each macro's clock edges on the workload and
+compares them per 1,000 core cycles with the level's estimates, within
+5%. The bench must pass in the same run. Four lanes take the same
+82,276 cycles and make the same 76,800 search reads, 80 hash reads and
+1,280 window writes, since the scheduler issues 118 main and 2 PV reads
+a block at either lane count. ``tests/cases/power_edges_estimate_lp4.txt``
+therefore holds the three-lane figures: 646 edges per 1,000 cycles for
+banks 0, 2, 4 and 6, 641 for banks 1, 3, 5 and 7, 31 for the source
+buffer and 37 for the hash table.
 
-What these tests leave out: the start quad and column group of each
-directed search read are drawn at random, so the wraps of the row quads
-and column groups are reached by chance and by the random traffic, not
-by a directed case each; neither test runs with ``scan_en`` high, where
-every gate is open (scan shift of the level is the own scan check's);
-and the source buffer's and hash table's gates are checked only by
-their edge totals on the workload, not edge by edge against their
-enables.
+``make power-access`` checks, at every core cycle of the workload, that
+each of the ten macros takes a clock edge exactly when its chip enable
+is high, for a read or a write.
+
+``make power-scan`` drives ``scan_en`` high from the release of the core
+reset to the end of the workload run. A checker in every clock gate
+requires a gated edge at every core edge, keyed on the design's
+``scan_en`` and not on the gate's own test enable, and each macro pin
+must take every edge. ``scan_en`` reaches nothing but the gates' test
+enables, so every gated register group then loads at every edge, and
+the groups that hold their value by the gate alone (the best-vector
+slots, the PV queue, the scheduler's records, the source buffer's store)
+are overwritten. The bench therefore fails: its first error is best
+message 0 at cycle 4,628, which carries block 8 for block 0, and it
+stops after 20 errors at cycle 6,080. The run checks the gates only and
+requires that the bench end.
+
+========== ================================================================ =========
+Test       Checked on the workload (both levels unless given)               Time
+========== ================================================================ =========
+window     13,412 read words, 50,076 held words and 63,488 edge counts in   7 s
+           8,945 cycles; 27 of 27 directed reads; 16,080 gate edges in
+           1,005 cycles with ``scan_en`` high
+banks      76,800 search reads (main 19,276 from a quad start and 56,244    10 s
+           inside one, PV 344 and 936)
+edges      every macro within 0.0% of its estimate but the source buffer   10 s
+           (+0.4%) and the hash table (-1.2%)
+access     82,273 of 82,276 core cycles; source buffer 2,560 accesses       10 s
+           (1,280 reads, 1,280 writes), hash table 3,008 (640 reads,
+           2,368 writes)
+scan       6,044 cycles with ``scan_en`` high; 84 gates and 507,696 gate    9 s
+           edges (89 and 537,916 at four lanes), none missed
+========== ================================================================ =========
+
+Each test fails on a bad case in ``tests/cases/``, applied to a copy of
+the RTL:
+
+================================== =========================================================
+Case                               Fails with
+================================== =========================================================
+revision B (``power_edges_revb``)  all ten estimates missed, bench passing
+``power_window_no_third_quad``     a bank's macro edge count
+``power_window_load_all``          a held word that changed
+``power_banks_pv_third_quad``      each PV read from a quad start, bench passing
+``power_window_quad_wrap``         the directed reads across the row quad wrap
+``power_window_group_wrap``        the directed reads across the column group wrap
+``power_window_scan_ignored``      a bank without an edge with ``scan_en`` high
+``power_scan_slot_ignored``        the best-vector slot gates without an edge
+``power_access_source_stuck``      every source buffer edge without an access, bench passing
+``power_access_hash_stuck``        every hash table edge without an access, bench passing
+================================== =========================================================
+
+What these tests leave out: the workload never reads across either wrap,
+so the wraps are checked in the window test alone; no functional result
+is checked with ``scan_en`` high, and that run lasts only until the
+bench stops (scan shift of each level is the own scan check's); and the
+edge estimates are measured on the same RTL, so a fault that keeps a
+macro within 5% of its rate shows only in the access and bank probes.
+The figures are those of commit 9a7ecf8.
 
 Own checks
 ----------
