@@ -13,7 +13,8 @@ include $(LP4_FLOW_DIR)/lp.mk
 # the clock tree moved the scan_out[4] pin onto a new net and left six
 # pins on the old one, which the final netlist then drove from two places.
 export IBC_RENAME_PORT_NAMED_NETS = 1
-# The hold step's delay cell takes the two-drive hold buffer. In the first
-# layout the one-drive buffer that the step put before bank 1's address
-# pin gave a 351 ps edge at the slow corner, over the library's 320 ps.
-export IBC_HOLD_FIX_CELL = HB2xp67_ASAP7_75t_L
+# The hold step's delay cell is a four-drive buffer. Before bank 1's
+# address pin, the wire that the hold buffers drive gave edges of 351 ps
+# (HB1xp67) and 352 ps (HB2xp67) at the slow corner, over the library's
+# 320 ps, and the hold step needs only a few ps of delay.
+export IBC_HOLD_FIX_CELL = BUFx4_ASAP7_75t_R
