@@ -500,7 +500,7 @@ ECO_SIGNOFF_CONFIG := signoff/ibc_search_eco.toml
 # --release for the release run. A low-power level takes the same flags
 # unless a goal of it stands pending, when it runs without --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 3
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP4_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_LAYOUT_RESULTS = $(ECO_RESULTS)

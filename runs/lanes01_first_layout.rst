@@ -4,7 +4,7 @@ Lanes 01: first synthesis and layout of the four-lane level
 ``ibc_search_lp4`` is the low-power base with ``IBC_LANES = 4`` in its
 design file, laid out with the base's settings (``flow/lp4.mk`` takes
 ``flow/lp.mk`` and ``flow/compact.mk``) on the compact's die, macro
-places and pins. Three layouts were built in ``build/ibc_search_lp4``
+places and pins. Four layouts were built in ``build/ibc_search_lp4``
 from one netlist, each from the floorplan on, since a change of the
 level's settings restarts the flow. Slack is
 the router's at SS on the global route's estimate and on the extracted
@@ -42,7 +42,10 @@ T01   the base's settings                             +65.5 ps   +85.3 ps   +3.8
                                                                                         fails
 T02   T01 with the port-named inner nets renamed      +65.5 ps   +85.3 ps   +3.8 ps     electrical
                                                                                         fails
-T03   T02 with the two-drive hold buffer              +65.5 ps   +85.3 ps   +3.8 ps     see Lanes 02
+T03   T02 with the two-drive hold buffer              +65.5 ps   +85.3 ps   +3.8 ps     electrical
+                                                                                        fails
+T04   T02 with a four-drive buffer as the hold step's +65.5 ps   +85.3 ps   +3.8 ps     see Lanes 02
+      delay cell
 ===== =============================================== ========== ========== =========== =============
 
 T01. Placement ended at 68.5% (41,531 um2 of a 60,634 um2 core), with a
@@ -103,8 +106,16 @@ The hold step's one-drive hold buffer (``HB1xp67``) drives bank 1's
 address pin, whose edge at SS came to 351 ps.
 
 T03. The hold step's cell for the level is ``HB2xp67``. The same two
-ends take it, and the router's figures do not change. The sign-off of
-T03 is recorded in Lanes 02.
+ends take it, and the router's figures do not change, but the edge at
+the address pin stayed at 352 ps. The kit's hold buffers all have the
+same 0.67 output drive and differ in their delay, and the wire to the
+pin is what loads it.
+
+T04. The hold step's cell for the level is ``BUFx4_ASAP7_75t_R``, whose
+edge at the pin is about 93 ps at SS by the router's timing. The hold
+step needs only 4 ps there, and the buffer's delay leaves the end at the
+same worst hold of +3.8 ps. The sign-off of T04 passed every check and
+is recorded in Lanes 02.
 
 Not tried: a larger die, since the compact's outline routed with no
 overflow and more than twice the setup goal at the first trial.
