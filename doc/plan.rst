@@ -1102,4 +1102,9 @@ Outline
 The compact's outline is kept. The first layout (Run records, Lanes
 01) placed at 68.5% with no overflow at global route, +65.5 ps of setup
 at the slow corner there and +85.3 ps after routing, so no larger die
-was tried.
+was tried. Two further trials fixed a port-named inner net and the edge
+of a hold delay cell, and the fourth signed off with +94.6 ps of setup,
+114.2 mW in total and 40.1 mW outside the macros (Run records, Lanes
+02). The standard cells came 1.2 mW over the estimate above, mostly in
+the repair buffers of the top level that drive the strip and the source
+block to four lanes.

@@ -3,7 +3,7 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01, M02, 1.3, L02, L06 and 1.4, whose
+reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01, M02, 1.3, L02, L06, 1.4 and Q04, whose
 figures are the sign-off command's. Run 04's area is that of the three-lane netlist, macros
 included. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command. In rows B01 to B03, (C) marks the
@@ -96,6 +96,18 @@ L06   L04, every pin as in the  GDS, full      +83.7 ps   0        +1.2 ps  0   
       locked limits, all seven  for all seven
       levels; low-power figures
       equal L06
+Q01   four lanes, the base's    GDS, full      +85.3 ps   0        +3.8 ps  0         0     n/a
+      settings                  sign-off FAIL
+                                (structure)
+Q02   Q01, port-named inner     GDS, full      +85.3 ps   0        +3.8 ps  0         0     n/a
+      nets renamed              sign-off FAIL
+                                (electrical)
+Q03   Q02, two-drive hold       GDS, sign-off  +85.3 ps   0        +3.8 ps  0         0     n/a
+      buffer                    FAIL (stopped
+                                after
+                                electrical)
+Q04   Q02, four-drive buffer    GDS, full      +94.6 ps   0        +1.4 ps  0         0     42,273
+      for the hold step         sign-off PASS
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
@@ -121,3 +133,6 @@ Records:
    power01_breakdown
    lp01_trials
    power02_against_compact
+   lanes01_first_layout
+   power03_alignment
+   lanes02_against_lp
