@@ -587,3 +587,41 @@ give better data. The static drop at the assumed bumps is 1.51% of the
 supply on the worst rail, against 1.54% for the compact, on the same
 grid and bump assumption, so the supply pins and the bump map above stay
 as for the compact.
+
+Four-lane level
+---------------
+
+``ibc_search_lp4`` is the low-power base built with four lanes (Plan of
+ibc_search, section Four lanes). Its build folder is
+``build/ibc_search_lp4/``, its sign-off configuration
+``signoff/ibc_search_lp4.toml``, and ``make views-lp4`` writes its views,
+with the spare map, into ``build/views/ibc_search_lp4/``. Any layout or
+check target runs on it as ``make lp4-TARGET``.
+
+The die, core, macro places, power grid, bump assumption and every pin's
+box, layer and order are the compact derivative's, so the block drops
+into the same slot as the compact and the low-power base with nothing
+changed at its edge. The ports, the ring's words, the result messages,
+the port budgets, the latency of 12 cycles and the 8,000 cycles a
+superblock are those of revision B.
+
+What changes for you is the search. Each main read scores four vectors
+in a row in place of three, so a superblock gets 30,208 scored
+candidates in place of 22,656, and about 28,000 distinct vectors in
+place of about 19,300 on the bench's workload. The same ``pat_cols``
+spans 1.5 times as many columns, and nothing at the ports tells the
+lane count, so set ``pat_cols`` for this level as section Configuration
+gives. A PV's lane in a PV message is its ``dx`` modulo 4.
+
+On the bench's workload at the typical corner the level draws 114.2 mW:
+74.1 mW in the macros and 40.1 mW in the standard cells, clock tree
+included, 4.2 mW more than the low-power base (Run records, Lanes 02).
+As for the base, 12.9 mW of the macro saving is the flat clock pin
+energy of the SRAM views and an estimate, and without it the total would
+be about 127.1 mW; budget the chip's supply for that figure until
+compiled SRAMs give better data. The static drop at the assumed bumps is
+1.54% of the supply on the worst rail (VDD), against 1.51% for the base,
+so the supply pins and the bump map stay as for the compact. The clock
+tree ends at the same ten macro gates, each within 10 um of its clock
+pin, and the port register skew at the slow corner is 27.0 ps against
+the 50 ps budget.
