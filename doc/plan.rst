@@ -277,9 +277,10 @@ still takes at most 8,000 cycles (see Throughput). Each lane scores one
 candidate in each main-pass read, 7,552 per superblock, against the
 minimum of 7,500 per lane, and the minimum counts these lane scores.
 With three lanes the superblock gets 22,656 scored candidates. A full
-8-column unit of three groups repeats one vector, so a list of 110
-pattern groups holds about 318 distinct vectors per 8x8 block, about
-20,350 per superblock, against at most 30,208 at four lanes. A pattern of
+8-column unit of three groups repeats one vector, and the pattern also
+repeats each PV's own group, so on the bench's workload a superblock
+gets 19,306 distinct vectors (301.7 an 8x8 block), against 27,965 of
+30,208 at four lanes (Run records, Lanes 02). A pattern of
 ``W`` groups spans ``8W/3`` columns with three lanes and ``4W`` with
 four, so ``pat_cols`` gives two thirds of the width in columns at three
 lanes. The host sets ``pat_cols`` and ``pat_rows`` for the lane count
