@@ -493,7 +493,9 @@ check-cases: meco-check-cases
 # low-power base and its four-lane derivative), runs every check and the
 # own checks on each, and builds the hand-off views. Each level is a
 # pipeline of steps in build/release, and SIGNOFF_JOBS of them run side by
-# side, each layout at the flow's pinned thread count. A step that fails
+# side, each layout at the flow's pinned thread count. Three sign-off runs
+# take up to about 30 GB; with CI's four groups beside them on a 47 GB
+# machine one was killed for memory. A step that fails
 # is written down and the others go on. A sign-off run needs the final
 # DEF that its [frozen] table names, so it waits for that layout.
 ECO_SIGNOFF_CONFIG := signoff/ibc_search_eco.toml
