@@ -493,17 +493,18 @@ check-cases: meco-check-cases
 # low-power base and its four-lane derivative), runs every check and the
 # own checks on each, and builds the hand-off views. Each level is a
 # pipeline of steps in build/release, and SIGNOFF_JOBS of them run side by
-# side, each layout at the flow's pinned thread count. On a 47 GB
-# machine three release sign-off runs side by side ran out of memory, and
-# the baseline's was killed at its gate-level runs, so two run at a time.
-# A step that fails
+# side, each layout at the flow's pinned thread count. A release sign-off
+# run of the larger levels takes more than 10 GB at its peaks, and on this
+# 47 GB machine three side by side, and then two (the baseline's and the
+# ECO's), ran out of memory and had one killed, so the default runs one
+# step at a time. A step that fails
 # is written down and the others go on. A sign-off run needs the final
 # DEF that its [frozen] table names, so it waits for that layout.
 ECO_SIGNOFF_CONFIG := signoff/ibc_search_eco.toml
 # --release for the release run. A low-power level takes the same flags
 # unless a goal of it stands pending, when it runs without --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 1
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP4_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_LAYOUT_RESULTS = $(ECO_RESULTS)
