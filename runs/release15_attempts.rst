@@ -1,0 +1,32 @@
+Release 1.5 attempts: level pipelines side by side
+==================================================
+
+The release run now builds each level as a pipeline of steps in
+``build/release`` (layout, then sign-off, own checks and views), so that
+``SIGNOFF_JOBS`` steps can run side by side. Each attempt ran ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean clone placed beside the
+locked limits. None ended, and none gives a verdict:
+
+======= ========= ============ ============================================================
+Attempt Commit    Steps side   End
+                  by side
+======= ========= ============ ============================================================
+1       b46ba40   3, with CI   the baseline's sign-off killed for memory at its gate-level
+                  beside it    runs after 8 minutes; stopped
+2       92fafb4   3            the baseline's sign-off killed for memory after 8 minutes,
+                               past LVS; stopped
+3       2c9fd15   2            the ECO's sign-off killed for memory after 5 minutes, at its
+                               crossing check, beside the baseline's; stopped
+======= ========= ============ ============================================================
+
+The kernel's log gives the sign-off's own process at 7.7 to 10.7 GB of
+memory when it was killed, on a machine of 47 GB, and the sign-off's
+tools run beside it. Every layout of the attempts passed (in 3 to 6
+minutes each at three side by side), so the layouts are not the limit.
+The default is now one step at a time, which repeats the serial order of
+release 1.4 (221 minutes for seven levels), and the pipelines stay for a
+machine with more memory. The four-lane level alone took about 27
+minutes of sign-off (Lanes 02).
+
+Not run: a release run of all eight levels one step at a time, which
+takes longer than the time that was left.
