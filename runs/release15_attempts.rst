@@ -11,8 +11,8 @@ locked limits. None ended, and none gives a verdict:
 Attempt Commit    Steps side   End
                   by side
 ======= ========= ============ ============================================================
-1       b46ba40   3, with CI   the baseline's sign-off killed for memory at its gate-level
-                  beside it    runs after 8 minutes; stopped
+1       b46ba40   3, with CI   the baseline's sign-off killed for memory after 8 minutes,
+                  beside it    past its corner check; stopped
 2       92fafb4   3            the baseline's sign-off killed for memory after 8 minutes,
                                past LVS; stopped
 3       2c9fd15   2            the ECO's sign-off killed for memory after 5 minutes, at its
