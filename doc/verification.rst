@@ -230,9 +230,10 @@ of 20).
 
 The mutant run of ``ibc_search_lp4`` draws its own mutants from the
 four-lane RTL, and the same two survived its first run (commit 8abbf18,
-without the release bars): the PV third-quad flag, which the bank probe
-catches at four lanes as at three (``make power-tests-lp4``), and the
-parity copy mutant.
+without the release bars) and its run at the release bars (29 of 30,
+control 19 of 20, ``runs/signoff_excerpt_lp4_release.txt``): the PV
+third-quad flag, which the bank probe catches at four lanes as at three
+(``make power-tests-lp4``), and the parity copy mutant.
 
 Both proof scripts take ``--design`` with a design file. They read the
 RTL with its defines and give the candidate generator, which they
