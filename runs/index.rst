@@ -107,7 +107,9 @@ Q03   Q02, two-drive hold       GDS, sign-off  +85.3 ps   0        +3.8 ps  0   
                                 after
                                 electrical)
 Q04   Q02, four-drive buffer    GDS, full      +94.6 ps   0        +1.4 ps  0         0     42,273
-      for the hold step         sign-off PASS
+      for the hold step         sign-off PASS,
+                                also with the
+                                release bars
 R15   release runs of b46ba40,  layouts of all n/a        n/a      n/a      n/a       n/a   n/a
       92fafb4 and 2c9fd15,      levels; sign-
       2 or 3 levels side by     off runs killed
