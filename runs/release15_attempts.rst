@@ -23,7 +23,11 @@ The kernel's log gives the sign-off's own process at 7.7 to 10.7 GB of
 memory when it was killed, on a machine of 47 GB, and the sign-off's
 tools run beside it. Every layout of the attempts passed (in 3 to 6
 minutes each at three side by side), so the layouts are not the limit.
-The default is now one step at a time, which repeats the serial order of
+A release sign-off of the baseline alone, run afterwards in the third
+attempt's folder with its memory sampled every 5 s, took the machine's
+used memory to 30.3 GB about four minutes in, and ended in SIGNOFF PASS
+(29 checks) after 30 minutes, so two such runs cannot share this
+machine. The default is now one step at a time, which repeats the serial order of
 release 1.4 (221 minutes for seven levels), and the pipelines stay for a
 machine with more memory. The four-lane level alone took about 27
 minutes of sign-off (Lanes 02).
