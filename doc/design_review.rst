@@ -458,7 +458,7 @@ section.
        Nothing else in the testbench changed.
      - Sign-off of ``ibc_search_lp4`` (bench and gate-level runs at four
        lanes), and the three-lane levels' bench figures in the release
-       run.
+       run (release 1.5: the record check passed at all eight levels).
    * - L2
      - medium
      - The sign-off bench cannot bind the lane probe, so its
@@ -467,8 +467,8 @@ section.
      - The probed bench of the level runs in CI and in the release run
        and fails unless design and model are at four lanes with at
        least 30,000 candidates scored by the design's lanes.
-     - ``make lp4-bench-figures`` (``lane-figures``, with its bad case);
-       Run records, Lanes 02.
+     - ``make lp4-bench-figures`` (``lane-figures``, with its bad case),
+       in CI and in the release 1.5 run; Run records, Lanes 02.
    * - L3
      - medium
      - A release run synthesizes every level from the new RTL and

@@ -3,7 +3,7 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01, M02, 1.3, L02, L06, 1.4 and Q04, whose
+reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01, M02, 1.3, L02, L06, 1.4, Q04 and 1.5, whose
 figures are the sign-off command's. Run 04's area is that of the three-lane netlist, macros
 included. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command. In rows B01 to B03, (C) marks the
@@ -112,8 +112,15 @@ Q04   Q02, four-drive buffer    GDS, full      +94.6 ps   0        +1.4 ps  0   
                                 release bars
 R15   release runs of b46ba40,  layouts of all n/a        n/a      n/a      n/a       n/a   n/a
       92fafb4 and 2c9fd15,      levels; sign-
-      2 or 3 levels side by     off runs killed
-      side                      for memory
+      2 or 3 levels side by     off runs
+      side                      killed for
+                                memory
+1.5   release run of 4dce839,   GDS, release   +114.6 ps  0        +1.4 ps  0         0     41,325
+      clean clone beside the    sign-off PASS
+      locked limits, all eight  for all eight
+      levels one step at a
+      time; four-lane figures
+      equal Q04
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
