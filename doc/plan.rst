@@ -813,22 +813,22 @@ The compact of release 1.3 draws 128.4 mW on the workload at the
 typical corner. ``scripts/power_breakdown.py`` splits the sign-off's
 instance table by unit and by class (Run records, Power 01):
 
-=================== ====== ========= ====== ====== ===== ========= ====== ======= =====
-Unit                Macro  Macro     Macro  Macro  Clock Registers Combi- Leakage Total
+=================== ====== ========= ====== ====== ===== ========= ======== ======= =====
+Unit                Macro  Macro     Macro  Macro  Clock Registers Combi-   Leakage Total
                     fixed  clock pin other  leak   tree            national
-=================== ====== ========= ====== ====== ===== ========= ====== ======= =====
-Window              48.00  21.52     1.22   1.03   0.00  4.19      0.06   0.01    76.03
-Source buffer       6.00   2.69      0.04   0.13   0.01  1.27      0.36   0.02    10.51
-Hash unit           4.00   2.69      0.00   0.13   0.00  0.84      0.38   0.02    8.05
-Clock tree (top)                                   8.49                   0.01    8.49
-Lanes                                              0.03  4.88      3.28   0.01    8.20
-Repair, hold, spare                                      0.20      5.41   0.02    5.62
-Alignment                                          0.00  2.35      2.48   0.01    4.85
-Scheduler                                          0.00  2.97      0.11   0.01    3.09
-Result unit                                              2.89      0.13   0.01    3.03
-Other units                                              0.53      0.01   0.00    0.54
-Total               58.00  26.90     1.26   1.29   8.53  20.13     12.22  0.10    128.42
-=================== ====== ========= ====== ====== ===== ========= ====== ======= =====
+=================== ====== ========= ====== ====== ===== ========= ======== ======= =====
+Window              48.00  21.52     1.22   1.03   0.00  4.19      0.06     0.01    76.03
+Source buffer       6.00   2.69      0.04   0.13   0.01  1.27      0.36     0.02    10.51
+Hash unit           4.00   2.69      0.00   0.13   0.00  0.84      0.38     0.02    8.05
+Clock tree (top)                                   8.49                     0.01    8.49
+Lanes                                              0.03  4.88      3.28     0.01    8.20
+Repair, hold, spare                                      0.20      5.41     0.02    5.62
+Alignment                                          0.00  2.35      2.48     0.01    4.85
+Scheduler                                          0.00  2.97      0.11     0.01    3.09
+Result unit                                              2.89      0.13     0.01    3.03
+Other units                                              0.53      0.01     0.00    0.54
+Total               58.00  26.90     1.26   1.29   8.53  20.13     12.22    0.10    128.42
+=================== ====== ========= ====== ====== ===== ========= ======== ======= =====
 
 The macros draw 87.4 mW. Of it 58.0 mW is the fixed estimate of the
 specification, and 26.9 mW is the clock pin energy of the SRAM views,
@@ -1005,7 +1005,7 @@ Step                                            Area, um2 Utilization
 =============================================== ========= ===========
 floorplan, scan flip-flops swapped in           38,386    63.3%
 tap cells                                       39,954    65.9%
-global placement with its spare cells          41,270    68.1%
+global placement with its spare cells           41,270    68.1%
 placement repair                                41,531    68.5%
 clock tree and its repair                       41,831    69.0%
 detailed routing, hold cells                    42,273    69.7%

@@ -251,13 +251,13 @@ requested, and the window proof takes it equal from both sides under
 that condition. The store word 13 mutant's gate construct is unchanged
 under ``IBC_LOW_POWER``.
 
-============================== ===== ================= ================
-Design file                    Lanes Parity proof      Lookup proof
-============================== ===== ================= ================
-``design.json``                3     pass, 110 s       pass, 8 s
-``designs/ibc_search_lp.json`` 3     pass, 122 s       pass, 10 s
-``designs/ibc_search_lp4.json`` 4    pass, 89 s        pass, 10 s
-============================== ===== ================= ================
+=============================== ===== ================= ================
+Design file                     Lanes Parity proof      Lookup proof
+=============================== ===== ================= ================
+``design.json``                 3     pass, 110 s       pass, 8 s
+``designs/ibc_search_lp.json``  3     pass, 122 s       pass, 10 s
+``designs/ibc_search_lp4.json`` 4     pass, 89 s        pass, 10 s
+=============================== ===== ================= ================
 
 The parity proof runs at depth 4 (``make parity-proof-base``,
 ``parity-proof-lp`` and ``parity-proof-lp4``), the lookup proof with its
@@ -352,7 +352,7 @@ window     13,412 read words, 50,076 held words and 63,488 edge counts in   7 s
            1,005 cycles with ``scan_en`` high
 banks      76,800 search reads (main 19,276 from a quad start and 56,244    10 s
            inside one, PV 344 and 936)
-edges      every macro within 0.0% of its estimate but the source buffer   10 s
+edges      every macro within 0.0% of its estimate but the source buffer    10 s
            (+0.4%) and the hash table (-1.2%)
 access     82,273 of 82,276 core cycles; source buffer 2,560 accesses       10 s
            (1,280 reads, 1,280 writes), hash table 3,008 (640 reads,

@@ -1,5 +1,5 @@
 Base 01: spare cells and held port registers in the compact and the grade
-=======================================================================
+=========================================================================
 
 Both product bases were laid out again with the port registers of the
 data buses placed beside their pins before global placement, and with

@@ -1,5 +1,5 @@
 Base 02: the new bases against release 1.2
-=========================================
+==========================================
 
 Release 1.2's figures are those of its release run (commit 9d6d4ba).
 The new bases are those of Base 01, trial B03. Slack, power, drop,

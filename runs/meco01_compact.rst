@@ -1,5 +1,5 @@
 Meco 01: revision B on the compact base in metal alone
-=====================================================
+======================================================
 
 ``ibc_search_compact_meco`` is the routed database of
 ``ibc_search_compact`` (Base 01, B03) with revision B wired onto its

@@ -1,5 +1,5 @@
 Meco 02: revision B on the grade's base in metal alone
-=====================================================
+======================================================
 
 ``ibc_search_fast_meco`` applies the same stage to ``ibc_search_fast``
 (Base 01, B02 and B03, which gave the same layout), from revision B

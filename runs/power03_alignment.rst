@@ -19,22 +19,22 @@ no clock. The figures are those of commit 140642b.
 
 Bit changes in 1,000 core cycles:
 
-================================ ===== ========== ========= =======
-Bus                              Bits  Revision B Low power Change
-================================ ===== ========== ========= =======
-``read_data``                    2,048 582,982    359,348   -38.4%
-rows in the strip's window       1,024 294,647    250,065   -15.1%
-rows outside it                  1,024 288,336    109,283   -62.1%
+================================= ===== ========== ========= =======
+Bus                               Bits  Revision B Low power Change
+================================= ===== ========== ========= =======
+``read_data``                     2,048 582,982    359,348   -38.4%
+rows in the strip's window        1,024 294,647    250,065   -15.1%
+rows outside it                   1,024 288,336    109,283   -62.1%
 ``row_offset``, ``column_offset`` 8     1,804.5    1,804.5   0
-select copies (400 registers)    400   93,908.7   93,908.7  0
-``rows_by8``                     1,920 648,642    579,414   -10.7%
-``rows_by4``                     1,408 478,418    466,278   -2.5%
-``rows_by2``                     1,152 392,114    388,149   -1.0%
-``rows_by1``                     1,024 348,938    348,938   0
-``columns_by8``                  960   416,537    416,537   0
-``columns_step``                 640   277,453    277,453   0
-``strip``                        640   277,118    277,118   0
-================================ ===== ========== ========= =======
+select copies (400 registers)     400   93,908.7   93,908.7  0
+``rows_by8``                      1,920 648,642    579,414   -10.7%
+``rows_by4``                      1,408 478,418    466,278   -2.5%
+``rows_by2``                      1,152 392,114    388,149   -1.0%
+``rows_by1``                      1,024 348,938    348,938   0
+``columns_by8``                   960   416,537    416,537   0
+``columns_step``                  640   277,453    277,453   0
+``strip``                         640   277,118    277,118   0
+================================= ===== ========== ========= =======
 
 The held read registers do their part at the unit's inputs: the rows
 that a read leaves out change 62% less often. But those are the rows
