@@ -118,9 +118,9 @@ set_output_delay {*}$ibc_ring_side -max 5000 $ibc_ring_outputs
 set_output_delay {*}$ibc_ring_side -min 0 $ibc_ring_outputs
 
 # Asynchronous resets
-# Each reset enters a two-stage synchronizer on its own clock. The bound is one
-# period of that clock, and hold is not checked because the synchronizer takes
-# the input at any time.
+# Each reset enters a two-stage synchronizer on its own clock, and ring_rst_n
+# also one on clk. The bound is one period of the reset's own clock, and hold is
+# not checked because the synchronizers take the input at any time.
 set_max_delay -ignore_clock_latency $ibc_core_period -from [ibc_ports rst_n]
 set_false_path -hold -from [ibc_ports rst_n]
 set_max_delay -ignore_clock_latency $ibc_ring_period -from [ibc_ports ring_rst_n]
@@ -133,8 +133,10 @@ set_false_path -hold -from [ibc_ports ring_rst_n]
 set ibc_crossing $ibc_func_period
 
 # Shadow into pending
-# The shadow holds still from the request until the acknowledge, and the
-# pending registers load only while the synchronized request is high.
+# The shadow holds still from the load that raises the request until the
+# acknowledge. The pending registers load only while the synchronized request
+# is high and after the core has seen ring_rst_n high, by when a ring reset has
+# cleared the request.
 set ibc_from [ibc_cells u_ring.shadow_q*]
 set ibc_to [ibc_cells u_ring.pending_*]
 set_max_delay -ignore_clock_latency $ibc_crossing -from $ibc_from -to $ibc_to

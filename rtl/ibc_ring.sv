@@ -5,6 +5,7 @@ module ibc_ring (
   input  logic       rst_n,
   input  logic       ring_clk,
   input  logic       ring_rst_n,
+  input  logic       ring_rst_n_in,
   input  logic       ring_in,
   input  logic       ring_shift,
   input  logic       ring_load,
@@ -65,6 +66,8 @@ module ibc_ring (
 
   // Core domain
   logic            req_core;
+  logic            ring_released;
+  logic            ring_open_q;
   logic            ack_q;
   logic [7:0]      taken_gray_q;
   logic [7:0]      next_tag_q;
@@ -164,12 +167,34 @@ module ibc_ring (
     .q     (req_core)
   );
 
+  // Synchronize the ring's reset input
+  // After its own reset the core acts on the ring only from the cycle after it
+  // has seen ring_rst_n high. A ring reset of the minimum length clears the
+  // request at least one ring_clk cycle before ring_rst_n rises, so a request
+  // and shadow left by the start state or by a load before the reset are never
+  // taken. The flag then stays set through a ring reset alone, so that a
+  // transfer that the core has seen before that reset is still taken.
+  ibc_sync #(.WIDTH(1)) u_ring_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_rst_n_in),
+    .q     (ring_released)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_open_q <= 1'b0;
+    end else if (ring_released) begin
+      ring_open_q <= 1'b1;
+    end
+  end
+
   // Follow the request with the acknowledge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_q <= 1'b0;
     end else begin
-      ack_q <= req_core;
+      ack_q <= req_core & ring_open_q;
     end
   end
 
@@ -177,7 +202,7 @@ module ibc_ring (
   // The two candidate tags are kept in binary so that the compare does not
   // wait for a Gray decode.
   assign tag_due = tile_start ? (shadow_q.tag == following_tag_q) : (shadow_q.tag == next_tag_q) & ~pending_valid_q;
-  assign transfer_accepted = req_core & ~ack_q & tag_due;
+  assign transfer_accepted = req_core & ring_open_q & ~ack_q & tag_due;
 
   // Take a due update into pending
   always_ff @(posedge clk) begin

@@ -189,6 +189,7 @@ module ibc_search #(
     .rst_n         (core_rst_n),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_sync_rst_n),
+    .ring_rst_n_in (ring_rst_n),
     .ring_in       (ring_in),
     .ring_shift    (ring_shift),
     .ring_load     (ring_load),

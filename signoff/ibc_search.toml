@@ -32,12 +32,12 @@ reason = "the layout swaps in scan flip-flops after the floorplan and stitches t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.req_q*"]
-reason = "request of the four-phase handshake, held high until the synchronized acknowledge"
+reason = "request of the four-phase handshake, held high until the synchronized acknowledge or cleared by the ring's reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow_q*"]
-reason = "the shadow holds still while the request is high, and the pending registers load only on the synchronized request"
+reason = "the pending registers load only on the synchronized request, and only once the core has seen ring_rst_n high since its own reset, and a ring reset of the minimum length clears the request before ring_rst_n rises, so every request that the core acts on was raised by a load that wrote the shadow, which then holds still until the acknowledge"
 
 # handshake and status from clk into ring_clk
 [[crossing]]
@@ -55,7 +55,7 @@ reason = "taken tag in Gray code, of which one bit changes at each tile start"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each taken by a two-stage synchronizer on its own clock"
+reason = "asynchronous reset inputs, each taken by a two-stage synchronizer on its own clock, and ring_rst_n also by one on clk, after which the core acts on the ring's request"
 
 # inputs that nothing reads
 [[allow]]

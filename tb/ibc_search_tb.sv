@@ -1646,6 +1646,66 @@ module ibc_search_tb;
     run_session("ring reset in each ring cycle of a transfer");
   endtask
 
+  // Both resets at their minimum over a request that the core has not seen
+  // A tag-0 update loaded while the core is held in reset leaves the request
+  // high and the shadow's tag due, as a start state may. Both resets then go
+  // low together and each rises after exactly its minimum, the core's first.
+  // The streams offer tile 0 from then on, and the host loads it only after
+  // 2000 cycles. Until then the core must take no PV or reconstruction beat
+  // and send no message, and the status must show FF.
+  localparam int STALE_WAIT = 2000;
+
+  task automatic case_stale_update();
+    config_t stale;
+    logic [63:0] status;
+    bit ok;
+    bit status_valid;
+    real start;
+
+    new_session();
+    core_reset_begin();
+    stale.tag = 0;
+    stale.cols8 = 745;
+    stale.rows8 = 919;
+    stale.lambda = gen.pick(0, 255);
+    stale.pat_cols = gen.pick(0, 16);
+    stale.pat_rows = gen.pick(0, 32);
+    stale.budget = gen.pick(0, 127);
+    stale.hash_en = 1;
+    exchange(pack_config(stale), -1, ok, status_valid, status);
+    if (!ok) fail("the stale update was not loaded");
+
+    // Assert both resets in the middle of a clk cycle and away from a ring_clk edge
+    do begin
+      @(posedge clk);
+      #(clk_period * 0.5);
+    end while (($realtime - last_ring_rise) / ring_period < 0.15 || ($realtime - last_ring_rise) / ring_period > 0.85);
+    start = $realtime;
+    ring_rst_n = 1'b0;
+    ring_reset_count++;
+    ring_content = RING_CLEARED;
+    add_tile(gen.make_tile(16, 9, 3, 2, 2, 8, 1), 0, 0, LOAD_EARLY, EXTRA_NONE, -1, STALE_WAIT + 100);
+    start_session("stale update over both resets at their minimum, tile 0 loaded late");
+    fork
+      #(4 * clk_period) rst_n = 1'b1;
+      #(4 * ring_period) ring_rst_n = 1'b1;
+    join
+    $display("  core reset held %0.3f ns and ring reset %0.3f ns from %0.3f ns", 4 * clk_period, $realtime - start,
+             start);
+
+    // Check the core idle until the host loads tag 0
+    repeat (STALE_WAIT) @(posedge clk);
+    if (tile_config_time[0] >= 0.0)
+      fail("the host loaded tile 0 before the idle check");
+    if (rec_beats != 0 || pv_beats != 0 || pv_seen != 0 || best_seen != 0)
+      fail($sformatf("%0d reconstruction and %0d PV beats taken and %0d messages sent before any update was loaded",
+                     rec_beats, pv_beats, pv_seen + best_seen));
+    else
+      $display("  no PV or reconstruction beat and no message in %0d cycles (%0d source beats buffered)", STALE_WAIT,
+               src_beats);
+    finish_session();
+  endtask
+
   task automatic case_resets();
     // Core reset alone in mid-traffic
     new_session();
@@ -2144,7 +2204,10 @@ module ibc_search_tb;
         "directed": case_directed();
         "lags": case_lags();
         "ring": case_ring();
-        "resets": case_resets();
+        "resets": begin
+          case_stale_update();
+          case_resets();
+        end
         "status": case_status();
         "budget": case_budget();
         default: fail({"unknown test ", tests[t]});
