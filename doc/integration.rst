@@ -167,12 +167,21 @@ reset only while its clock runs. Hold each reset low for at least 4
 cycles of its clock, which is 4 ns for ``rst_n`` and 40 ns for
 ``ring_rst_n`` (Specification of ibc_search, section Resets).
 
+At power-up and after scan shift, assert both resets. ``ring_rst_n`` must
+stay low until ``ring_clk`` has run for 4 cycles with it low, and you can
+then release the two in either order or together. The core may leave
+reset earlier, also before ``ring_clk`` runs, because after its own reset
+it acts on the ring only once it has seen ``ring_rst_n`` high, and by
+then the ring's reset has cleared any request left in the ring.
+
 You can reset one domain alone:
 
 * A core reset empties the engine, clears the pending and active
   configuration and the tile count, and sets the taken tag to FF hex.
   The core then waits for a new update with tag 0. The ring keeps
-  running and its shadow stays as it is.
+  running and its shadow stays as it is. An update with tag 0 that is
+  in transfer at the reset can become tile 0's configuration (see
+  Configuration).
 * A ring reset clears the ring register and the transfer request. It
   leaves the shadow and the whole core untouched, so the core keeps
   searching with its active and pending configuration.
@@ -189,10 +198,13 @@ The ring register is 64 bits long. For each update:
 3. The ring register now holds the status word, which shifts out while
    you shift in the next word.
 
-A transfer ends within about 7 ``ring_clk`` cycles of the load, so a
-host that shifts a full word between two loads does not meet a transfer
-in progress. A load during a transfer is ignored, and the status word
-that follows it has its busy bit set.
+At the rated clocks a load at the first to fifth rising edge of
+``ring_clk`` after a load that started a transfer is ignored, and the
+status word that follows it has its busy bit set. A load at the sixth
+edge or later is taken, so a host that shifts a full word between two
+loads never meets a transfer in progress. ``ring_clk`` may stop between
+transfers, from the sixth edge after a load on, and every edge count in
+this section counts running edges.
 
 Load the update for tag k + 1 only after a status word has returned tag
 k as taken (FF hex before tag 0 after a core reset), and load each tag
@@ -205,8 +217,10 @@ therefore always holds a tag that the core has held, never a mix of
 two, and a new taken tag reaches the status from the fourth rising edge
 of ``ring_clk`` after the core changes it.
 
-After a ring reset the status shows FF hex for the first three edges,
-whatever tag the core holds, and the core's tag from the fourth edge on.
+After a ring reset a load at the first three edges that the ring takes
+(counted from the first edge after its reset, Specification of
+ibc_search, section Resets) shows FF hex, whatever tag the core holds,
+and one from the fourth edge on the core's tag.
 Shift a whole word after a ring reset before you load, and you never see
 this FF. Do not read an FF taken in those three edges as a core reset.
 
@@ -214,7 +228,14 @@ On a shared ring the blocks are chained from ``ring_out`` to the next
 ``ring_in`` and see the same ``ring_shift`` and ``ring_load``. A load
 therefore reaches all blocks on the ring. Shift a full word to each
 block for each load, and give a block that needs no update a word whose
-tag is not due (the tag it took last, for example), which it discards.
+tag is not due, which it discards. A core reset makes tag 0 due, and a
+word with tag 0 loaded just before it can become tile 0's configuration
+(Specification of ibc_search, section Resets). Such a poll word is
+therefore safe only with a tag other than 0 and the next due one, for
+example the tag taken last plus 80 hex, or 1 where that sum is 0. Before
+you reset a core, wait for the third ``ring_clk`` edge after your last
+load to it: the update of that load is then lost in the reset, and you
+load tag 0 again once the status shows FF.
 
 For 8,000 cycles per superblock, load ``group_budget`` as 118. The
 revision B levels (``ibc_search_compact_meco`` and

@@ -67,8 +67,10 @@ PV beat
 -------
 
 Each superblock gets 64 PV beats, one for each of its 8x8 blocks, in Z
-order (see Block index). A block outside the tile still gets its beat,
-whose content is ignored.
+order (see Block index). A block outside the tile still gets its beat.
+Its messages have valid 0, but its PVs and the hit of its hash lookup
+still join the list of its 16x16 block (Specification of ibc_search,
+section Candidate list).
 
 =========== ===================================================
 Bits        Field
@@ -176,7 +178,8 @@ host must load tag k+1 only after the status word has returned tag k as
 taken (or FF for k+1 = 0 after a core reset), and only once for each tile.
 The status word never holds a mix of two tags, and a load captures a new
 taken tag from the fourth rising edge of ``ring_clk`` after the core
-changes it.
+changes it. A core reset changes it to FF at the first ``clk`` edge after
+the core enters reset.
 
 Where requests meet
 -------------------

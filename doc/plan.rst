@@ -75,14 +75,25 @@ crosses from the ring to the core under a four-phase handshake:
    request.
 2. The core synchronizes the request in two stages, copies the shadow
    into the pending register if the tag is due, and raises the
-   acknowledge.
+   acknowledge. After its own reset it does both only once it has seen
+   ``ring_rst_n`` high through a two-stage synchronizer on ``clk``.
 3. The ring synchronizes the acknowledge and lowers the request. The
    core then lowers the acknowledge, and the ring sees it low, which
    ends the transfer.
 
 The request resets low, and the ring reset leaves the shadow as it is.
-The shadow is held stable while the request is high, so the core reads
-it without a synchronizer. The taken tag goes back to the ring in Gray
+The ring's reset reaches the request only through the ring's own
+synchronizer, so at power-up, or after scan shift, the request and the
+shadow hold any value until that reset clears the request. A reset of
+the minimum length, 4 ``ring_clk`` cycles, clears it at least one
+``ring_clk`` cycle before ``ring_rst_n`` rises, and the core's own
+synchronizer of ``ring_rst_n`` keeps the core from acting on the ring
+until then, even when the core leaves reset first or before ``ring_clk``
+runs. The flag that it sets stays set through a later ring reset alone,
+so an update that the ring loaded before that reset is still taken. A
+request that the core acts on was therefore raised by a load, and the
+shadow is held stable from that load while the request is high, so the
+core reads it without a synchronizer. The taken tag goes back to the ring in Gray
 code through a two-stage synchronizer, for the status word. Each path
 between the two clocks (shadow to pending register, request, acknowledge
 and taken tag into their first stages) is bounded by a maximum delay of
@@ -109,17 +120,20 @@ after reset, which is the right value after a reset of both domains
 such as at power-up. For two cycles after the ring reset the
 synchronizer reads its own reset value, 0, which the core need not
 hold. Three settle flip-flops keep the filter closed until both samples
-come from the core, so a load shows FF at the first three edges after
-the reset and the core's tag from the fourth on. A host that shifts in
+come from the core, so a load shows FF at the first three edges that
+the ring takes after its reset and the core's tag from the fourth on. A host that shifts in
 a whole word (64 edges) after the reset before it loads never sees this
 FF.
 
 A transfer passes a two-stage synchronizer four times, twice on each
-clock, so it ends within about 7 ``ring_clk`` cycles of the load. This
-is far shorter than the 64 cycles needed to shift in the next word.
+clock. At the rated clocks a load at the first to fifth ``ring_clk``
+edge after the load that started it is ignored with the busy bit set,
+and one at the sixth edge or later is taken. This is far shorter than
+the 64 cycles needed to shift in the next word.
 
 Each reset input passes a two-stage synchronizer on the clock of its
 domain, so both domains enter and leave reset on their clock edges.
+``ring_rst_n`` also passes one on ``clk``, for the core's flag above.
 
 Two timing modes are closed:
 

@@ -199,6 +199,13 @@ refresh reads, 7,840 cycles, which leaves 160 cycles of the 8,000 for
 block and superblock changes. Its main passes make 7,552 reads, so each
 lane scores 7,552 candidates, whatever the number of lanes.
 
+A tile start clears the hash table with 2,048 writes, and with
+``hash_en`` set the new tile's first lookups wait for the clear. A tile
+change therefore adds at most 2,100 cycles to the superblock that opens
+the tile, and at most 100 with ``hash_en`` clear. These cycles come out
+of the 2% left for frame and tile overhead (Plan of ibc_search, section
+Clocking).
+
 PV latency
 ----------
 
@@ -278,22 +285,42 @@ Resets
 
 Each reset input passes a two-stage synchronizer on its own clock. A
 domain is in reset from the second rising edge of its clock at which its
-reset input is low, to the second rising edge at which it is high. Hold
-each reset low for at least 4 cycles of its clock.
+reset input is low, to the second rising edge at which it is high. An
+operation at the first of these edges is carried out, those at the
+following edges up to and including the second are ignored, and the
+next edge takes one again. The registers take their reset values at the
+edge after the first. Hold each reset low for at least 4 cycles of its
+clock while the clock runs.
 
 While the core is in reset, ``rec_ready``, ``src_ready`` and ``pv_ready``
 are low and ``res_valid`` is low. A core reset alone empties the engine:
 window, source buffer, hash table (cleared at the next tile start), tracker
 state, pending and active configuration, and tile count. The taken tag
 becomes FF hex, and the core waits for a new configuration update before
-it opens a superblock. An update whose transfer was in progress is taken
-again after the reset only if its tag is due.
+it opens a superblock.
+
+After its own reset the core acts on a transfer only once it has seen
+``ring_rst_n`` high, through a two-stage synchronizer on ``clk``, so it
+never takes a request that a ring reset has yet to clear. It may
+therefore leave reset before ``ring_clk`` runs, provided that
+``ring_rst_n`` is low from power-up until the ring has been reset (see
+Scan for the state after scan shift). An update with tag 0
+loaded while the core is in reset is taken after the reset. One loaded
+before the core enters reset is taken after the reset if its tag is 0 and
+the core enters reset more than one ``clk`` cycle before the first
+rising edge of ``ring_clk`` after the load. It is lost if the core
+enters reset at or after the third such edge, and between the two either
+can happen, depending on the clock phases and the length of the reset.
+An update with another tag in transfer at a core reset is discarded.
 
 While the ring is in reset, ``ring_out`` is low and ``ring_shift`` and
 ``ring_load`` are ignored. A ring reset clears the ring register and the
-transfer request. It leaves the shadow as it is, so that a transfer that
-the core has already seen reads a stable shadow, and it never creates an
-update. The core keeps running on its active and pending configuration.
+transfer request, the request at least one ``ring_clk`` cycle before a
+reset of the minimum length ends. It leaves the shadow as it is, so that
+a transfer that the core has already seen reads a stable shadow, and it
+never creates an update. A core that has seen ``ring_rst_n`` high since
+its own reset keeps running on its active and pending configuration, and
+still takes an update whose load the ring carried out before its reset.
 
 The taken tag crosses to the ring in Gray code, and a core reset moves
 it by more than one step at once. The ring therefore takes a new
@@ -308,4 +335,6 @@ Scan
 
 Scan shift runs both clocks at 10 ns with ``scan_en`` high. Chains 0 to 6
 hold the ``clk`` flip-flops and chain 7 the ``ring_clk`` flip-flops. No
-chain ends on the first stage of a synchronizer.
+chain ends on the first stage of a synchronizer. Scan shift leaves any
+state in the registers, so assert both resets after it, with
+``ring_rst_n`` low from the end of the shift, as at power-up.

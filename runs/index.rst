@@ -150,3 +150,4 @@ Records:
    power03_alignment
    lanes02_against_lp
    release15_attempts
+   tile01_change_cost
