@@ -37,8 +37,13 @@ lags                  reconstruction lag 0 to 5 superblocks, and reconstruction 
                       as the interface allows
 ring                  loads early, late and twice per tile, stale and early tags, load
                       while busy, ring reset and ring load in each cycle of a transfer
-resets                each reset alone in mid-traffic, both together, minimum lengths,
-                      first access after reset, core reset then ring reset and back
+resets                a tag-0 update loaded while the core is held in reset, then both
+                      resets low together and each released after exactly its minimum,
+                      the core first, with the streams offering tile 0: no PV or
+                      reconstruction beat and no message for 2,000 cycles, then tile 0
+                      loaded and checked; each reset alone in mid-traffic, both
+                      together, minimum lengths, first access after reset, core reset
+                      then ring reset and back
 status                a core reset at 10 phases of ``ring_clk`` (assertion and release),
                       with a status load in each ring cycle from 3 before to 12 after
                       it, each taken tag checked to be one that the core held, then a
@@ -398,9 +403,15 @@ Check             What it does                                         Seen to f
 ================= ==================================================== ===================================
 scan-check        flushes a walking one and random bits through all    an SI pin tied off, two flip-flops
                   eight chains of the routed netlist in shift mode     swapped
-reset-check       four-state run of the RTL and the synthesized        a ring register without its reset
-                  netlist from an unknown start; no control output
-                  may be unknown after reset
+reset-check       four-state runs of the RTL and the synthesized       a ring register without its reset;
+                  netlist from an unknown start, both resets held      the netlist of the RTL before the
+                  exactly their minimum and released in three          ring repair (commit 3a14387)
+                  orders (core first, together, core before
+                  ``ring_clk`` runs), then each reset alone and
+                  both overlapping; after each reset a configuration
+                  through the ring and one superblock on all three
+                  streams; no control output may be unknown after
+                  reset
 clock-report      insertion delay and port register skew at the slow   a tightened skew limit
                   and the fast corner
 floorplan check   utilization, halos, pin sides, macro orientation,    a bank turned, an SI pin cut
@@ -417,5 +428,13 @@ a mix of bits, so it gives the filter a tag that lives for less than one
 planted mixed samples. A ring reset during a transfer is followed by a
 reload of the same content, so the bench checks that the core never
 takes a mix, not which of the two updates it keeps. A load of tag 0
-that the ring accepts during a core reset was not exercised, since each
-such load found the ring busy.
+that the ring accepts during a core reset alone, and its take after the
+reset, was not exercised, since each such load found the ring busy; the
+resets test loads one during a core reset only before a ring reset
+clears it. The bench cannot set a start state, so it makes the state
+that the ring repair is about (request high, shadow tag 0) by a load.
+The RTL run of the reset check passes on the RTL before the ring repair,
+because in RTL simulation an unknown condition of an if statement takes
+the else branch and the unknown request never reaches the pending flag.
+Only the netlist run, whose multiplexer passes the unknown, catches that
+fault.
