@@ -81,6 +81,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 
 # Detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+# Inner nets that a repair left with a port's name are renamed at every
+# level, not only in the grade and the four-lane level. The baseline's
+# layout of the repaired ring left functional loads on an inner net named
+# scan_out[6], which the final netlist then tied to the port.
+export IBC_RENAME_PORT_NAMED_NETS = 1
 # Detailed routing starts only within these bounds at global route:
 # setup slack in ps and overflow in tracks.
 export ROUTE_MIN_SLACK = -30
