@@ -150,4 +150,5 @@ Records:
    power03_alignment
    lanes02_against_lp
    release15_attempts
+   ring01_stale_request
    tile01_change_cost
