@@ -67,6 +67,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# A port register is pulled onto an earlier clock net only where its clock
+# edge stays under 50 ps at the slow corner, at every level. The baseline's
+# layout of the repaired ring pulled pv_data_q and other registers onto
+# nets that gave 28 clock pins up to 77 ps at the typical corner, where
+# sign-off allows 60.
+export IBC_PULL_MAX_SLEW = 50
 # Repair setup to 40 ps, since the layout must keep 30 ps in hand for
 # later changes and extraction moves the slack by some ps either way.
 export SETUP_SLACK_MARGIN = 40
