@@ -64,6 +64,9 @@ export IBC_SPARE_MIX = INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t
 export IBC_SPARE_TIE = TIELOx1_ASAP7_75t_R
 
 # Clock tree
+# The levels on the compact outline pass the clock checks with the pull
+# bound alone, so no driver is copied for a pulled register.
+export IBC_PULL_COPY = 0
 
 # Routing
 

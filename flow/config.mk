@@ -73,6 +73,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # nets that gave 28 clock pins up to 77 ps at the typical corner, where
 # sign-off allows 60.
 export IBC_PULL_MAX_SLEW = 50
+# A register that the bound keeps off the net above its leaf gets a copy of
+# that net's driver instead (flow/cts.tcl, pull in late registers).
+export IBC_PULL_COPY = 1
 # Repair setup to 40 ps, since the layout must keep 30 ps in hand for
 # later changes and extraction moves the slack by some ps either way.
 export SETUP_SLACK_MARGIN = 40

@@ -755,6 +755,46 @@ set max_pull_slew ""
 if {[info exists ::env(IBC_PULL_MAX_SLEW)] && $::env(IBC_PULL_MAX_SLEW) ne ""} {
   set max_pull_slew $::env(IBC_PULL_MAX_SLEW)
 }
+
+# Where a level asks for it, a register that the bound keeps off the net
+# above its leaf is clocked instead by a copy of that net's driver, fed
+# from the same input and placed at the register, which the registers of
+# the same leaf then share. In the baseline's layout of the repaired ring
+# 43 registers pulled onto one net gave it 153 ps, and with the bound 41
+# port registers stayed up to 88 ps late in sign-off.
+set pull_copies [expr {[info exists ::env(IBC_PULL_COPY)] && $::env(IBC_PULL_COPY)}]
+set copies [dict create]
+set copied 0
+
+# Try a register on a new clock net, and keep it there if it is in bounds
+proc try_clock_net {clock_iterm net pin corners design_mean early_limit max_pull_slew} {
+  set leaf [$clock_iterm getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  estimate_parasitics -placement
+  set moved [lmap corner $corners \
+    {expr {[clock_arrival $pin $corner] - [dict get $design_mean $corner]}}]
+  if {[tcl::mathfunc::min {*}$moved] < -$early_limit
+      || ($max_pull_slew ne "" && [get_property $pin slew_max] > $max_pull_slew)} {
+    $clock_iterm disconnect
+    $clock_iterm connect $leaf
+    estimate_parasitics -placement
+    return {}
+  }
+  return $moved
+}
+
+# Copy the driver of a clock net, fed from its input, at a register's place
+proc copy_clock_driver {block driver register index} {
+  set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_pull_$index"]
+  set net [odb::dbNet_create $block "clknet_pull_$index"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  $copy setLocation {*}[$register getLocation]
+  $copy setPlacementStatus PLACED
+  return $net
+}
 dict for {name pin} $port_registers {
   set offsets [lmap corner $corners \
     {expr {[clock_arrival $pin $corner] - [dict get $design_mean $corner]}}]
@@ -787,23 +827,45 @@ dict for {name pin} $port_registers {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
-  $clock_iterm disconnect
-  $clock_iterm connect [[$driver findITerm A] getNet]
-  estimate_parasitics -placement
-  set moved [lmap corner $corners \
-    {expr {[clock_arrival $pin $corner] - [dict get $design_mean $corner]}}]
-  if {[tcl::mathfunc::min {*}$moved] < -$early_limit
-      || ($max_pull_slew ne "" && [get_property $pin slew_max] > $max_pull_slew)} {
-    $clock_iterm disconnect
-    $clock_iterm connect $leaf
-    estimate_parasitics -placement
+  set moved [try_clock_net $clock_iterm [[$driver findITerm A] getNet] $pin $corners $design_mean \
+    $early_limit $max_pull_slew]
+  if {$moved eq "" && $pull_copies} {
+    set up [[$driver findITerm A] getNet]
+    set up_driver ""
+    foreach iterm [$up getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set up_driver [$iterm getInst]
+      }
+    }
+    if {$up_driver ne "" && [string match BUF* [[$up_driver getMaster] getName]]} {
+      set key [$leaf getName]
+      if {[dict exists $copies $key]} {
+        set moved [try_clock_net $clock_iterm [dict get $copies $key] $pin $corners $design_mean \
+          $early_limit $max_pull_slew]
+      }
+      if {$moved eq ""} {
+        set net [copy_clock_driver $block $up_driver [$block findInst $name] $copied]
+        set moved [try_clock_net $clock_iterm $net $pin $corners $design_mean $early_limit $max_pull_slew]
+        if {$moved eq ""} {
+          set copy [$block findInst "clkbuf_pull_$copied"]
+          odb::dbInst_destroy $copy
+          odb::dbNet_destroy $net
+          estimate_parasitics -placement
+        } else {
+          dict set copies $key $net
+          incr copied
+        }
+      }
+    }
+  }
+  if {$moved eq ""} {
     continue
   }
   incr pulled
   puts [format "cts: port register %s pulled in from %.1f to %.1f ps after the mean" \
     $name [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::max {*}$moved]]
 }
-puts "cts: [dict size $port_registers] registers on port paths, $pulled pulled in"
+puts "cts: [dict size $port_registers] registers on port paths, $pulled pulled in, $copied driver copies"
 
 # Read the constraints again, so that port budgets follow the tree
 set ::clock_tree_built 1
