@@ -31,10 +31,6 @@ export IBC_HASH_INSET = 0
 export IBC_SOURCE_GAP = 4.32
 export IBC_PIN_CHANNEL = 27.67
 export IBC_CORRIDOR = 8.0
-# Scan pins in the baseline's order, from west to east
-export IBC_SCAN_ORDER = scan_out[6] scan_in[7] scan_in[1] scan_out[0] scan_in[0] scan_in[6] \
-  scan_out[5] scan_out[1] scan_in[2] scan_en scan_in[3] scan_out[2] scan_in[4] scan_out[3] \
-  scan_out[7] scan_in[5] scan_out[4]
 # Starting utilization that the floorplan check accepts, in percent
 export IBC_UTILIZATION = 60 70
 # The write bus and the read buses cross the north row on M6 where the

@@ -52,6 +52,13 @@ export IO_PLACER_V = M5 M7
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Scan pins from west to east in the order of the interface, which every
+# level keeps. The pin placer chose it for the first baseline; the layout
+# of the repaired ring chose another, which the derivatives' frozen pin
+# order check refused.
+export IBC_SCAN_ORDER = scan_out[6] scan_in[7] scan_in[1] scan_out[0] scan_in[0] scan_in[6] \
+  scan_out[5] scan_out[1] scan_in[2] scan_en scan_in[3] scan_out[2] scan_in[4] scan_out[3] \
+  scan_out[7] scan_in[5] scan_out[4]
 
 # Placement
 export PLACE_DENSITY = 0.50

@@ -224,8 +224,8 @@ set_io_pin_constraint -region "right:$band_bottom-$band_top" -group -order -pin_
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -region "top:[expr {$middle - 10}]-[expr {$middle + 10}]" -group -order \
   -pin_names [get_ports {ring_clk ring_rst_n ring_in ring_shift ring_load ring_out}]
-# A derivative keeps the scan pins in the order that the baseline's pin
-# placer chose (IBC_SCAN_ORDER, from west to east).
+# Keep the scan pins in the interface's order where the level gives it
+# (IBC_SCAN_ORDER, from west to east), and else leave it to the pin placer.
 set scan_order [setting IBC_SCAN_ORDER ""]
 if {$scan_order eq ""} {
   set_io_pin_constraint -region "bottom:[expr {$middle - 20}]-[expr {$middle + 20}]" \
