@@ -30,14 +30,13 @@ west   ``rec_valid``, ``rec_ready``, ``rec_first``,          261   M4       y 12
        ``rec_data[0:255]``, ``clk``, ``rst_n``
 west   ``src_valid``, ``src_ready``, ``src_first``,          259   M4       y 213.61 to 275.53
        ``src_data[0:255]``
-east   ``res_valid``, ``res_ready``, ``res_data[0:95]``      98    M4       y 99.61 to 122.89
-north  ``ring_clk``, ``ring_rst_n``, ``ring_in``,            6     M5       x 149.05 to 150.25
+east   ``res_valid``, ``res_ready``, ``res_data[0:95]``      98    M6       y 154.32 to 179.15
+north  ``ring_clk``, ``ring_rst_n``, ``ring_in``,            6     M7       x 130.51 to 131.79
        ``ring_shift``, ``ring_load``, ``ring_out``
-south  ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``      17    M5 (10), x 120.49 to 160.33
-                                                                   M7 (7)
+south  ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``      17    M5       x 156.49 to 160.33
 ====== ===================================================== ===== ======== =====================
 
-The west edge thus holds 586 pins and the east edge 98, all on M4. Each
+The west edge thus holds 586 pins on M4 and the east edge 98 on M6. Each
 stream is placed level with the unit that it feeds, the PV stream beside
 the hash table, the reconstruction stream with ``clk`` and ``rst_n``
 level with the datapath band, and the source stream beside the source
@@ -47,9 +46,13 @@ link.
 On the west and east edges the pins of a group run from south to north
 in the order of the table, a bus from bit 0 upward, 0.24 um apart. The
 ring pins run from west to east in the order of the table, also 0.24 um
-apart. The scan pins have no fixed order. They lie within the middle
-40 um of the south edge wherever the pin placer put them, so take their
-positions from the LEF abstract. The supply pins ``VDD`` and ``VSS`` are
+apart. The scan pins run from west to east in this order at every
+level: ``scan_out[6]``, ``scan_in[7]``, ``scan_in[1]``, ``scan_out[0]``,
+``scan_in[0]``, ``scan_in[6]``, ``scan_out[5]``, ``scan_out[1]``,
+``scan_in[2]``, ``scan_en``, ``scan_in[3]``, ``scan_out[2]``,
+``scan_in[4]``, ``scan_out[3]``, ``scan_out[7]``, ``scan_in[5]``,
+``scan_out[4]``. Take the exact positions of every pin from the LEF
+abstract. The supply pins ``VDD`` and ``VSS`` are
 the M9 straps of the mesh (see Power).
 
 Clocks
@@ -481,12 +484,12 @@ The spans differ, as read from its final DEF:
 ====== ============================================= ===== ======== =====================
 Edge   Ports                                         Count Layer    Span (um)
 ====== ============================================= ===== ======== =====================
-west   ``pv_*``                                      66    M4       y 5.05 to 20.65
+west   ``pv_*``                                      66    M4       y 71.05 to 86.65
 west   ``rec_*``, ``clk``, ``rst_n``                 261   M4       y 103.93 to 166.33
 west   ``src_*``                                     259   M4       y 187.69 to 249.61
-east   ``res_*``                                     98    M4       y 88.33 to 111.61
-north  ``ring_*``                                    6     M7       x 117.46 to 118.74
-south  ``scan_en``, ``scan_in``, ``scan_out``        17    M5, M7   x 107.47 to 146.65
+east   ``res_*``                                     98    M4       y 93.37 to 116.65
+north  ``ring_*``                                    6     M7       x 136.14 to 137.42
+south  ``scan_en``, ``scan_in``, ``scan_out``        17    M7       x 118.48 to 122.58
 ====== ============================================= ===== ======== =====================
 
 The hash table stands against the west edge, so the PV and

@@ -60,15 +60,42 @@ netlist's multiplexer passes the unknown, and the netlist run fails.
 Layout
 ------
 
-The first layout of the baseline with the fix routed with no violation,
-but the power check's workload run failed on its final netlist from
-cycle 42,600 (PV costs of superblock 5 off by 16 to 64) at three random
-starts and from zeros, while the synthesized netlist passed the same run
-in the simulator. The repair had moved the ``scan_out[6]`` port onto a
-new net and left functional loads on the old net of that name, which the
-final netlist tied to the port. The grade and the four-lane level
-already renamed such nets before detailed routing, and commit 1a01bf0
-does so at every level. The same layout gave +81.6 ps of setup at SS,
-against +114.6 ps for the layout of the previous RTL, outside the
-record's 2% of the period, so the sign-off run after it writes the
-record instead of comparing with it.
+All eight databases were laid out again from the repaired RTL, and three
+settings changed on the way. Each finding below is from a sign-off run of
+the baseline, and each fix from the layout that followed.
+
+=========== ======================================= =======================================
+Commit      Sign-off of the baseline                Fix that followed
+=========== ======================================= =======================================
+aab91a6     power check: the workload fails on the  rename port-named inner nets at every
+            final netlist from cycle 42,600 (PV     level (1a01bf0); the repair had left
+            costs of superblock 5 off by 16 to 64), functional loads on an inner net named
+            the synthesized netlist passes          ``scan_out[6]``
+1a01bf0     clocks: 28 clock pins over 60 ps at     bound the pull of port registers at
+            TT, up to 77.2 ps at                    50 ps of clock edge at every level
+            ``u_candgen.pv_data_q[7]``; 27 other    (3979c39), as the grade and the
+            checks pass                             low-power levels had it
+3979c39     clocks: 41 of 742 port registers over   a copy of the driver above the leaf
+            50 ps from the mean at SS, up to        for a register that the bound keeps
+            88.2 ps at ``u_candgen.pv_read_q[7]``   off that net (d302dfd); the fast
+                                                    grade's frozen check then showed that
+                                                    the new baseline had its own scan pin
+                                                    order, so the baseline now takes the
+                                                    interface's order (c209799)
+=========== ======================================= =======================================
+
+Without the bound one net above a leaf took 43 pulled registers and gave
+153 ps in the estimate before routing. Upsizing its BUFx12 driver to
+BUFx16f or BUFx24 changed that by 1 to 3 ps, so the wire sets it, and the
+copy of the driver at the registers was the fix. With the copies and the
+interface's scan order the baseline pulls 50 registers with 10 copies,
+and ``signoff run --only clocks,slack`` on that layout passed (16 of 16
+clock items) with +129.2 ps of setup at SS and +3.0 ps of hold.
+
+The layouts of the levels on the compact outline are the same at
+3979c39 and c209799 (equal final DEF files for the compact, the grade,
+the low-power base and the four-lane level), since their settings did not
+change. The layout of the repaired RTL moved the main figures beyond the
+record check's 2% (the baseline's setup slack from +114.6 to +81.6 ps in
+its first layout), so each level was signed off with ``--record``, which
+writes the record instead of comparing with it.
