@@ -3,7 +3,7 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01, M02, 1.3, L02, L06, 1.4, Q04 and 1.5, whose
+reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01, M02, 1.3, L02, L06, 1.4, Q04, 1.5, R16a to R16c and 1.6r, whose
 figures are the sign-off command's. Run 04's area is that of the three-lane netlist, macros
 included. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command. In rows B01 to B03, (C) marks the
@@ -121,6 +121,21 @@ R15   release runs of b46ba40,  layouts of all n/a        n/a      n/a      n/a 
       levels one step at a
       time; four-lane figures
       equal Q04
+R16a  repaired ring aab91a6,    GDS, power     +81.6 ps   0        +5.3 ps  0         0     n/a
+      first baseline layout     check FAIL
+                                (final
+                                netlist)
+R16b  1a01bf0, port-named nets  GDS, sign-off  +81.6 ps   0        +5.3 ps  0         0     12,746
+      renamed at every level    FAIL (clock
+                                slew)
+R16c  3979c39, pull bound       GDS, sign-off  +77.8 ps   0        +5.8 ps  0         0     12,712
+      50 ps at every level      FAIL (port
+                                skew); grade
+                                FAIL (frozen
+                                pin order),
+                                low power
+                                FAIL (frozen
+                                pins)
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:
