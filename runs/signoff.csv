@@ -8,19 +8,19 @@ ibc_search,bench_pv_latency_cycles,12
 ibc_search,bench_sb_candidates,22656
 ibc_search,bench_sb_cycles,7818
 ibc_search,candidates_per_lane,7552
-ibc_search,cell_area_um2,12544.7
+ibc_search,cell_area_um2,12586.3
 ibc_search,core_area_um2,74071.1
 ibc_search,die_area_um2,78848.6
-ibc_search,excepted_endpoints,272
+ibc_search,excepted_endpoints,276
 ibc_search,exceptions,13
-ibc_search,hold_slack_ns,0.001397
+ibc_search,hold_slack_ns,0.002971
 ibc_search,max_delays_ns,11
 ibc_search,period_ns,1
-ibc_search,power_mw,126.881
-ibc_search,setup_slack_ns,0.114596
-ibc_search,synth_cells,61017
-ibc_search,timed_endpoints,79312
-ibc_search,wire_length_um,1.19562e+06
+ibc_search,power_mw,126.817
+ibc_search,setup_slack_ns,0.129237
+ibc_search,synth_cells,61203
+ibc_search,timed_endpoints,79324
+ibc_search,wire_length_um,1.1585e+06
 ibc_search_compact,bench_budget_118_sb_cycles,7808
 ibc_search_compact,bench_budget_119_sb_cycles,7872
 ibc_search_compact,bench_budget_120_sb_cycles,7936
@@ -30,19 +30,19 @@ ibc_search_compact,bench_pv_latency_cycles,12
 ibc_search_compact,bench_sb_candidates,22656
 ibc_search_compact,bench_sb_cycles,7818
 ibc_search_compact,candidates_per_lane,7552
-ibc_search_compact,cell_area_um2,12929.1
+ibc_search_compact,cell_area_um2,13264.4
 ibc_search_compact,core_area_um2,60634.1
 ibc_search_compact,die_area_um2,64963.8
-ibc_search_compact,excepted_endpoints,272
+ibc_search_compact,excepted_endpoints,276
 ibc_search_compact,exceptions,13
-ibc_search_compact,hold_slack_ns,0.001912
+ibc_search_compact,hold_slack_ns,0.007105
 ibc_search_compact,max_delays_ns,11
 ibc_search_compact,period_ns,1
-ibc_search_compact,power_mw,128.416
-ibc_search_compact,setup_slack_ns,0.111628
-ibc_search_compact,synth_cells,62640
-ibc_search_compact,timed_endpoints,79312
-ibc_search_compact,wire_length_um,1.14423e+06
+ibc_search_compact,power_mw,129.544
+ibc_search_compact,setup_slack_ns,0.093287
+ibc_search_compact,synth_cells,62700
+ibc_search_compact,timed_endpoints,79324
+ibc_search_compact,wire_length_um,1.13055e+06
 ibc_search_compact_meco,bench_budget_118_sb_cycles,7808
 ibc_search_compact_meco,bench_budget_119_sb_cycles,7808
 ibc_search_compact_meco,bench_budget_120_sb_cycles,7808
@@ -52,19 +52,19 @@ ibc_search_compact_meco,bench_pv_latency_cycles,12
 ibc_search_compact_meco,bench_sb_candidates,22656
 ibc_search_compact_meco,bench_sb_cycles,7818
 ibc_search_compact_meco,candidates_per_lane,7552
-ibc_search_compact_meco,cell_area_um2,12929.1
+ibc_search_compact_meco,cell_area_um2,13264.4
 ibc_search_compact_meco,core_area_um2,60634.1
 ibc_search_compact_meco,die_area_um2,64963.8
-ibc_search_compact_meco,excepted_endpoints,272
+ibc_search_compact_meco,excepted_endpoints,276
 ibc_search_compact_meco,exceptions,13
-ibc_search_compact_meco,hold_slack_ns,0.001912
+ibc_search_compact_meco,hold_slack_ns,0.007105
 ibc_search_compact_meco,max_delays_ns,11
 ibc_search_compact_meco,period_ns,1
-ibc_search_compact_meco,power_mw,128.416
-ibc_search_compact_meco,setup_slack_ns,0.111628
-ibc_search_compact_meco,synth_cells,62720
-ibc_search_compact_meco,timed_endpoints,79312
-ibc_search_compact_meco,wire_length_um,1.14478e+06
+ibc_search_compact_meco,power_mw,129.545
+ibc_search_compact_meco,setup_slack_ns,0.093287
+ibc_search_compact_meco,synth_cells,62670
+ibc_search_compact_meco,timed_endpoints,79324
+ibc_search_compact_meco,wire_length_um,1.13108e+06
 ibc_search_eco,bench_budget_118_sb_cycles,7808
 ibc_search_eco,bench_budget_119_sb_cycles,7872
 ibc_search_eco,bench_budget_120_sb_cycles,7936
@@ -74,19 +74,19 @@ ibc_search_eco,bench_pv_latency_cycles,12
 ibc_search_eco,bench_sb_candidates,22656
 ibc_search_eco,bench_sb_cycles,7818
 ibc_search_eco,candidates_per_lane,7552
-ibc_search_eco,cell_area_um2,13099.9
+ibc_search_eco,cell_area_um2,13066.4
 ibc_search_eco,core_area_um2,74071.1
 ibc_search_eco,die_area_um2,78848.6
-ibc_search_eco,excepted_endpoints,272
+ibc_search_eco,excepted_endpoints,276
 ibc_search_eco,exceptions,13
-ibc_search_eco,hold_slack_ns,0.001924
+ibc_search_eco,hold_slack_ns,0.00298
 ibc_search_eco,max_delays_ns,11
 ibc_search_eco,period_ns,1
-ibc_search_eco,power_mw,128.233
-ibc_search_eco,setup_slack_ns,0.12794
-ibc_search_eco,synth_cells,61017
-ibc_search_eco,timed_endpoints,79312
-ibc_search_eco,wire_length_um,1.20363e+06
+ibc_search_eco,power_mw,127.952
+ibc_search_eco,setup_slack_ns,0.092448
+ibc_search_eco,synth_cells,61203
+ibc_search_eco,timed_endpoints,79324
+ibc_search_eco,wire_length_um,1.16583e+06
 ibc_search_fast,bench_budget_118_sb_cycles,7808
 ibc_search_fast,bench_budget_119_sb_cycles,7872
 ibc_search_fast,bench_budget_120_sb_cycles,7936
@@ -96,19 +96,19 @@ ibc_search_fast,bench_pv_latency_cycles,12
 ibc_search_fast,bench_sb_candidates,22656
 ibc_search_fast,bench_sb_cycles,7818
 ibc_search_fast,candidates_per_lane,7552
-ibc_search_fast,cell_area_um2,12795
+ibc_search_fast,cell_area_um2,12904.1
 ibc_search_fast,core_area_um2,60634.1
 ibc_search_fast,die_area_um2,64963.8
-ibc_search_fast,excepted_endpoints,272
+ibc_search_fast,excepted_endpoints,276
 ibc_search_fast,exceptions,13
-ibc_search_fast,hold_slack_ns,0.004145
+ibc_search_fast,hold_slack_ns,0.004898
 ibc_search_fast,max_delays_ns,10.833
 ibc_search_fast,period_ns,0.833
-ibc_search_fast,power_mw,153.912
-ibc_search_fast,setup_slack_ns,0.066516
-ibc_search_fast,synth_cells,62203
-ibc_search_fast,timed_endpoints,79312
-ibc_search_fast,wire_length_um,1.12852e+06
+ibc_search_fast,power_mw,155.256
+ibc_search_fast,setup_slack_ns,0.069687
+ibc_search_fast,synth_cells,63341
+ibc_search_fast,timed_endpoints,79324
+ibc_search_fast,wire_length_um,1.14581e+06
 ibc_search_fast_meco,bench_budget_118_sb_cycles,7808
 ibc_search_fast_meco,bench_budget_119_sb_cycles,7808
 ibc_search_fast_meco,bench_budget_120_sb_cycles,7808
@@ -118,19 +118,19 @@ ibc_search_fast_meco,bench_pv_latency_cycles,12
 ibc_search_fast_meco,bench_sb_candidates,22656
 ibc_search_fast_meco,bench_sb_cycles,7818
 ibc_search_fast_meco,candidates_per_lane,7552
-ibc_search_fast_meco,cell_area_um2,12795
+ibc_search_fast_meco,cell_area_um2,12904.1
 ibc_search_fast_meco,core_area_um2,60634.1
 ibc_search_fast_meco,die_area_um2,64963.8
-ibc_search_fast_meco,excepted_endpoints,272
+ibc_search_fast_meco,excepted_endpoints,276
 ibc_search_fast_meco,exceptions,13
-ibc_search_fast_meco,hold_slack_ns,0.004145
+ibc_search_fast_meco,hold_slack_ns,0.004892
 ibc_search_fast_meco,max_delays_ns,10.833
 ibc_search_fast_meco,period_ns,0.833
-ibc_search_fast_meco,power_mw,153.913
-ibc_search_fast_meco,setup_slack_ns,0.041033
-ibc_search_fast_meco,synth_cells,63297
-ibc_search_fast_meco,timed_endpoints,79312
-ibc_search_fast_meco,wire_length_um,1.12896e+06
+ibc_search_fast_meco,power_mw,155.257
+ibc_search_fast_meco,setup_slack_ns,0.05229
+ibc_search_fast_meco,synth_cells,63301
+ibc_search_fast_meco,timed_endpoints,79324
+ibc_search_fast_meco,wire_length_um,1.14637e+06
 ibc_search_lp,bench_budget_118_sb_cycles,7808
 ibc_search_lp,bench_budget_119_sb_cycles,7808
 ibc_search_lp,bench_budget_120_sb_cycles,7808
@@ -140,20 +140,20 @@ ibc_search_lp,bench_pv_latency_cycles,12
 ibc_search_lp,bench_sb_candidates,22656
 ibc_search_lp,bench_sb_cycles,7818
 ibc_search_lp,candidates_per_lane,7552
-ibc_search_lp,cell_area_um2,12894.4
+ibc_search_lp,cell_area_um2,13068.3
 ibc_search_lp,core_area_um2,60634.1
 ibc_search_lp,die_area_um2,64963.8
-ibc_search_lp,excepted_endpoints,272
+ibc_search_lp,excepted_endpoints,276
 ibc_search_lp,exceptions,13
-ibc_search_lp,hold_slack_ns,0.001212
+ibc_search_lp,hold_slack_ns,0.006789
 ibc_search_lp,max_delays_ns,11
 ibc_search_lp,period_ns,1
-ibc_search_lp,power_mw,109.984
-ibc_search_lp,setup_slack_ns,0.083739
-ibc_search_lp,standard_cell_power_mw,35.8251
-ibc_search_lp,synth_cells,60360
-ibc_search_lp,timed_endpoints,79266
-ibc_search_lp,wire_length_um,1.15028e+06
+ibc_search_lp,power_mw,110.094
+ibc_search_lp,setup_slack_ns,0.084791
+ibc_search_lp,standard_cell_power_mw,35.9451
+ibc_search_lp,synth_cells,60488
+ibc_search_lp,timed_endpoints,79278
+ibc_search_lp,wire_length_um,1.15983e+06
 ibc_search_lp4,bench_budget_118_sb_cycles,7808
 ibc_search_lp4,bench_budget_119_sb_cycles,7808
 ibc_search_lp4,bench_budget_120_sb_cycles,7808
