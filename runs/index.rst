@@ -137,10 +137,11 @@ R16c  3979c39, pull bound       GDS, sign-off  +77.8 ps   0        +5.8 ps  0   
                                 FAIL (frozen
                                 pins)
 1.6r  record runs of the        GDS, sign-off  +129.2 ps  0        +3.0 ps  0         0     12,586
-      repaired ring, e872814    PASS for 7 of
-      (grade rev. B 3979c39),   8 levels
-      one level at a time;
-      figures of the baseline
+      repaired ring, e872814    PASS for all
+      (grade rev. B 3979c39,    eight levels
+      four lanes 7328874), one
+      level at a time; figures
+      of the baseline
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:

@@ -101,7 +101,12 @@ its first layout), so each level was signed off with ``--record``, which
 writes the record instead of comparing with it.
 
 Seven of the eight levels ended in SIGNOFF PASS with their own checks
-and views (``runs/signoff_excerpt_record16.txt``). The four-lane level's
-sign-off stopped when the machine's disk filled (No space left on
-device) after 16 checks had passed, with four build folders of these
-rounds still on the disk, and it was not run again.
+and views in their first step (``runs/signoff_excerpt_record16.txt``).
+The four-lane level's sign-off stopped when the machine's disk filled (No
+space left on device) after 16 checks had passed, with four build
+folders of these rounds still on the disk. With those folders removed,
+its step ran again in the same clone brought to 7328874, whose changes
+over e872814 are documents, pictures and the record only, so the build
+kept its layouts. It ended in SIGNOFF PASS with 29 checks, +62.1 ps of
+setup at SS, +1.7 ps of hold at FF and 114.3 mW (40.0 mW outside the
+macros), and its own checks, views and probed bench passed.

@@ -163,17 +163,17 @@ ibc_search_lp4,bench_pv_latency_cycles,12
 ibc_search_lp4,bench_sb_candidates,30208
 ibc_search_lp4,bench_sb_cycles,7818
 ibc_search_lp4,candidates_per_lane,7552
-ibc_search_lp4,cell_area_um2,13586.3
+ibc_search_lp4,cell_area_um2,13566.7
 ibc_search_lp4,core_area_um2,60634.1
 ibc_search_lp4,die_area_um2,64963.8
-ibc_search_lp4,excepted_endpoints,272
+ibc_search_lp4,excepted_endpoints,276
 ibc_search_lp4,exceptions,13
-ibc_search_lp4,hold_slack_ns,0.001381
+ibc_search_lp4,hold_slack_ns,0.001746
 ibc_search_lp4,max_delays_ns,11
 ibc_search_lp4,period_ns,1
-ibc_search_lp4,power_mw,114.225
-ibc_search_lp4,setup_slack_ns,0.094559
-ibc_search_lp4,standard_cell_power_mw,40.1112
-ibc_search_lp4,synth_cells,64163
-ibc_search_lp4,timed_endpoints,82252
-ibc_search_lp4,wire_length_um,1.16065e+06
+ibc_search_lp4,power_mw,114.265
+ibc_search_lp4,setup_slack_ns,0.062123
+ibc_search_lp4,standard_cell_power_mw,40.0219
+ibc_search_lp4,synth_cells,64270
+ibc_search_lp4,timed_endpoints,82264
+ibc_search_lp4,wire_length_um,1.17629e+06
