@@ -3,9 +3,10 @@ Runs
 
 Each row is a layout run that decided something. Slack is at the slow
 corner for setup and the fast corner for hold, as the layout flow
-reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01, M02, 1.3, L02, L06, 1.4, Q04, 1.5, R16a to R16c and 1.6r, whose
+reports it, but for runs 06, E01, 1.0, C01, 1.1, F01, F06, 1.2, B02, B03, M01, M02, 1.3, L02, L06, 1.4, Q04, 1.5, R16a to R16c, 1.6r and 1.6, whose
 figures are the sign-off command's. Run 04's area is that of the three-lane netlist, macros
-included. ``signoff.csv`` holds the figures of the last full sign-off
+included. From R16b on, the area is the standard cells' area of the
+sign-off run, without the macros. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by the sign-off command. In rows B01 to B03, (C) marks the
 compact's figures and (G) the grade's.
 
@@ -142,6 +143,11 @@ R16c  3979c39, pull bound       GDS, sign-off  +77.8 ps   0        +5.8 ps  0   
       four lanes 7328874), one
       level at a time; figures
       of the baseline
+1.6   release run of cb5a09e,   GDS, release   +129.2 ps  0        +3.0 ps  0         0     12,586
+      clean clone beside the    sign-off PASS
+      locked limits, all eight  for all eight
+      levels one step at a      levels
+      time; figures equal 1.6r
 ===== ========================= ============== ========== ======== ======== ========= ===== ==========
 
 Records:

@@ -110,3 +110,10 @@ over e872814 are documents, pictures and the record only, so the build
 kept its layouts. It ended in SIGNOFF PASS with 29 checks, +62.1 ps of
 setup at SS, +1.7 ps of hold at FF and 114.3 mW (40.0 mW outside the
 macros), and its own checks, views and probed bench passed.
+
+Release 1.6 then ran ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of cb5a09e beside the locked limits, one step at a time, and all
+eight levels ended in SIGNOFF PASS with the release bars, their record
+checks passing against the record written by the runs above, in 200
+minutes (``runs/signoff_excerpt_release16.txt``). The own checks, views,
+probed bench and the cases step passed.
